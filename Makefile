@@ -28,7 +28,7 @@ define run_stage
 	@$(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn global-place place scan cts test-hold route eco finish cts-trial clock-budget ci-flow clean FORCE
+.PHONY: synth floorplan pdn global-place place scan cts test-hold route eco finish cts-trial clock-budget layout-check ci-flow clean FORCE
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/1_synth.v
@@ -136,22 +136,24 @@ eco: $(BUILD_DIR)/6_eco.odb
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/6_route.odb FORCE
 	$(call update_hash,flow/eco.tcl flow/extract.tcl $(STAGE_SETUP) $(TEST_SDC_FILES) $<,$(SDC_FILE))
 
-# shift and capture first, then func, each reading the one before, so that the last
-# round repairs setup in func with hold kept, then routes every net the rounds left
-# without wires. Each round reads the parasitics of its input, extracted in a session
-# of their own.
+# shift and capture first, then func, each reading the one before, so that the func
+# round repairs setup and slew in func with hold kept, then routes the whole block
+# again. Each round reads the parasitics of its input, extracted in a session of its
+# own. Arguments: round, mode, input, output, options.
 define eco_round
-	$(call run_stage,extract_$(1),env EXTRACT_IN=$(2) EXTRACT_SPEF=$(BUILD_DIR)/6_eco_$(1).spef \
+	$(call run_stage,extract_$(1),env EXTRACT_IN=$(3) EXTRACT_SPEF=$(BUILD_DIR)/6_eco_$(1).spef \
 	    $(OPENROAD) flow/extract.tcl)
-	$(call run_stage,eco_$(1),env ECO_MODE=$(1) SDC_FILE=constraints/$(DESIGN)_$(1).sdc $(4) \
-	    ECO_IN=$(2) ECO_SPEF=$(BUILD_DIR)/6_eco_$(1).spef ECO_OUT=$(3) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_$(1),env ECO_NAME=$(1) ECO_MODE=$(2) SDC_FILE=constraints/$(DESIGN)_$(2).sdc $(5) \
+	    ECO_IN=$(3) ECO_SPEF=$(BUILD_DIR)/6_eco_$(1).spef ECO_OUT=$(4) $(OPENROAD) flow/eco.tcl)
 endef
 
+ECO_ROUNDS := shift capture func
+
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/eco.hash
-	$(call eco_round,shift,$(BUILD_DIR)/6_route.odb,$(BUILD_DIR)/6_eco_shift.odb)
-	$(call eco_round,capture,$(BUILD_DIR)/6_eco_shift.odb,$(BUILD_DIR)/6_eco_capture.odb)
-	$(call eco_round,func,$(BUILD_DIR)/6_eco_capture.odb,$@,ECO_ROUTE=1)
-	@grep -h "^eco " $(BUILD_DIR)/eco_shift.log $(BUILD_DIR)/eco_capture.log $(BUILD_DIR)/eco_func.log
+	$(call eco_round,shift,shift,$(BUILD_DIR)/6_route.odb,$(BUILD_DIR)/6_eco_shift.odb)
+	$(call eco_round,capture,capture,$(BUILD_DIR)/6_eco_shift.odb,$(BUILD_DIR)/6_eco_capture.odb)
+	$(call eco_round,func,func,$(BUILD_DIR)/6_eco_capture.odb,$@,ECO_ROUTE=full)
+	@grep -h "^eco " $(ECO_ROUNDS:%=$(BUILD_DIR)/eco_%.log)
 
 finish: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png
 
@@ -213,6 +215,14 @@ clock-budget: $(CLOCK_BUDGET_ODB)
 	    $(OPENROAD) scripts/clock_budget.tcl > $(BUILD_DIR)/clock_budget.log 2>&1; \
 	    status=$$?; grep -E '^(domain|sys_clk|rx_clk|clock budget)' $(BUILD_DIR)/clock_budget.log; \
 	    test $$status -eq 0 || { echo "log: $(BUILD_DIR)/clock_budget.log"; exit 1; }
+
+# Outline, macros, pins, scan chains and routing layers of the final layout, with every
+# signal wire and via of its DEF on M1 to M7
+layout-check: $(BUILD_DIR)/6_final.gds
+	@PLACED_ODB=$(BUILD_DIR)/6_final.odb FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb ROUTED_DEF=$(BUILD_DIR)/6_final.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/layout_check.log 2>&1; \
+	    status=$$?; grep -E '^(MISS|die_um|aspect|floorplan_util|placed_util|signal_layers|routed|floorplan check)' $(BUILD_DIR)/layout_check.log; \
+	    test $$status -eq 0 || { echo "log: $(BUILD_DIR)/layout_check.log"; exit 1; }
 
 # PICTURES
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl flow/picture.py flow/picture.lyp

@@ -1,7 +1,7 @@
 # SIGN-OFF
 # Every stage to GDS, the sign-off command, then the project's own scripts. All
 # parts run even when one fails, and the target fails if any did.
-SIGNOFF_SCRIPTS = clock-budget scan-shift slvt-share four-state controller-sim
+SIGNOFF_SCRIPTS = clock-budget layout-check scan-shift slvt-share four-state controller-sim
 
 .PHONY: signoff
 

@@ -2,7 +2,8 @@ Own checks against bad inputs
 =============================
 
 Every check that the project writes was run once on an input made to fail it.
-Each bad input was a scratch copy, never committed.
+Each bad input was a scratch copy, never committed, except the two DEF files
+of the routing-layer check, which lie in tests/cases.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +56,11 @@ Each bad input was a scratch copy, never committed.
    * - make scan-shift
      - the stitched database with the SI pins of two correlator flops swapped
      - exit 1: 7 of 8 chains intact
+   * - scripts/check_floorplan.tcl with ROUTED_DEF (make layout-check)
+     - b08's final database with tests/cases/routed_m8.def, one net with a
+       wire on M8 and a via from M7 to M8
+     - exit 1: 1 signal wire or via on V7, 1 on M8
+   * - scripts/check_floorplan.tcl with ROUTED_DEF (make layout-check)
+     - b08's final database with tests/cases/routed_no_nets.def, a DEF
+       without a NETS section
+     - exit 1: no NETS section

@@ -208,11 +208,67 @@ if {[llength $south_names] + [llength $west_names] != $signal_ports} {
 }
 
 # ROUTING LAYERS
+# Signals route on M1 to M7. The block's own range may be narrower (route.tcl starts
+# signal routing on M2), never wider.
 set lowest [$block getMinRoutingLayer]
 set highest [$block getMaxRoutingLayer]
+set m1_level [[$tech findLayer M1] getRoutingLevel]
+set m7_level [[$tech findLayer M7] getRoutingLevel]
 figure signal_layers "$lowest to $highest"
-if {$lowest != [[$tech findLayer M1] getRoutingLevel] || $highest != [[$tech findLayer M7] getRoutingLevel]} {
-    miss "signal routing layers are levels $lowest to $highest, M1 to M7 planned"
+if {$lowest < $m1_level || $highest > $m7_level} {
+    miss "signal routing layers are levels $lowest to $highest, within M1 to M7 planned"
+}
+
+# On a routed layout, every wire and via of the signal nets in the DEF written with the
+# database must lie on M1 to M7 (vias V1 to V6)
+if {[info exists ::env(ROUTED_DEF)]} {
+    set allowed {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
+    set counts [dict create]
+    set in_nets 0
+    set seen_nets 0
+    set def [open $::env(ROUTED_DEF)]
+    while {[gets $def line] >= 0} {
+        if {[regexp {^NETS\s+\d+} $line]} {
+            set in_nets 1
+            set seen_nets 1
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            set in_nets 0
+            continue
+        }
+        if {!$in_nets} {
+            continue
+        }
+        # Routing statements: + ROUTED LAYER ..., NEW LAYER ..., and after a point a
+        # patch (RECT), a mask, or a via, whose name gives its two metals (VIA23 is V2).
+        # Any other via name counts under its own name, which is then a miss.
+        foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
+            dict incr counts $layer
+        }
+        foreach {- name} [regexp -all -inline {\)\s+([A-Za-z]\S*)} $line] {
+            if {$name in {RECT MASK VIRTUAL}} {
+                continue
+            }
+            if {[regexp {^VIA(\d)(\d)$} $name -> lower upper] && abs($upper - $lower) == 1} {
+                dict incr counts V[expr {min($lower, $upper)}]
+            } else {
+                dict incr counts $name
+            }
+        }
+    }
+    close $def
+    if {!$seen_nets} {
+        miss "$::env(ROUTED_DEF) has no NETS section"
+    } elseif {[dict size $counts] == 0} {
+        miss "$::env(ROUTED_DEF) has no routed signal net"
+    }
+    dict for {layer count} $counts {
+        figure "routed $layer" $count
+        if {$layer ni $allowed} {
+            miss "$count signal wires or vias on $layer, M1 to M7 planned"
+        }
+    }
 }
 
 # SCAN
