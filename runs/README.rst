@@ -6,7 +6,7 @@ and the specification's uncertainty, worst over sys_clk and rx_clk. Hold is at
 the stage's own corner, with ideal clocks before the tree. Cells count all
 cells of the synthesized netlist.
 
-runs/signoff.csv holds the main figures of the whole sign-off run on b08, as
+runs/signoff.csv holds the main figures of the whole sign-off run on b08e, as
 written by ``signoff run signoff/uba.toml --record``. The sign-off's record
 check compares later runs with it.
 
@@ -167,3 +167,25 @@ check compares later runs with it.
      - 8,408.0 (cells only)
      - 60,857
      - backend_third_pass.rst
+   * - b08e
+     - b08 (b9c5869), ECO of 368a3f5
+     - GDS, whole sign-off
+     - -30.5 (func)
+     - -119.1 (func)
+     - -4.8
+     - 0
+     - 0 (0 at sign-off)
+     - 8,432.9 (cells only)
+     - 61,183
+     - backend_fourth_pass.rst
+   * - b08e, incremental pass
+     - 368a3f5, by hand
+     - ECO route, stopped at 1,013 markers
+     - +23.4 (func, before routing)
+     - 
+     - -1.7
+     - 0
+     - 1,013
+     - 
+     - 
+     - backend_fourth_pass.rst

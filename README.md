@@ -9,26 +9,25 @@ bursts, and hands word-aligned payload to the FEC decoder. It is one flat block
 in ASAP7 with eight SRAM macros, four clocks and three modes (func, shift,
 capture), with full scan and clock gating.
 
-![Routed block, run b08](runs/b08_final.png)
+![Routed block, run b08e](runs/b08e_final.png)
 
-The picture is run b08, built by the flow of commit b9c5869 and routed to the
-end with no router marker. The correlator fills the west end, the macros sit in
-facing pairs along the north edge, and the pins are on the south and west
-edges.
+The picture is run b08e: b08's routed block (flow of commit b9c5869) through
+the ECO stage of commit 368a3f5, routed again to the end with no router
+marker. The correlator fills the west end, the macros sit in facing pairs
+along the north edge, and the pins are on the south and west edges.
 
 ## Status
 
-The design is not signed off. The last layout, b08, was routed to the end with
-no router marker, then went through the ECO stage unchanged (`ECO_PASS=1`),
-because the ECO's own routing had not yet finished in any run. The whole
-sign-off on it passes routing, DRC, LVS, IR drop, clocks and 22 other checks.
-Slack and electrical fail and stand in signoff/pending: setup misses by 60 ps
-at SS on the correlator and by 257 ps in shift on the controllers' scan_en
-flops, hold by up to 12.5 ps in shift, and 434 pins exceed the slew limit. The
-ECO rounds repair all of these in the flow's own timing, but their routing
-stopped on a pin without an access point (DRT-1231). The clock tree misses its
-insertion budget of 350 ps (401 to 494 ps), which our clock budget script
-reports; the other own scripts pass on the final netlist.
+The design is not signed off. The whole sign-off on b08e gives SIGNOFF OPEN:
+26 checks pass, among them routing, DRC, LVS, IR drop, clocks, equivalence,
+gate-level simulation and crossings, and the two that fail stand in
+signoff/pending. Setup misses by 30.5 ps at SS on eight correlator registers
+in func and capture, hold by 4.8 ps at FF on five correlator scan-in pins,
+and 152 pins exceed the slew limit at SS. The ECO repaired all of these in its
+own timing, then routed the whole block again, which moved them back; an
+incremental route after it did not converge. The clock tree misses its
+insertion budget of 350 ps (402 to 494 ps), which our clock budget script
+reports; the other own scripts pass on the final layout.
 
 The RTL is frozen as it stands at commit 1ca344a, the last change to any RTL,
 model or bench file, and with it the outline: die 203.904 x 108.000 um, core
@@ -37,8 +36,8 @@ fails on any other die.
 
 ## Targets and results
 
-Figures from the whole sign-off run on b08 (flow of commit b9c5869, ECO passed
-through) unless a run is named.
+Figures from the whole sign-off run on b08e (b08 of commit b9c5869 through the
+ECO of commit 368a3f5) unless a run is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -50,18 +49,19 @@ through) unless a run is named.
 | utilization at the floorplan | 54% | 53.98% | r08, 1ca344a |
 | core aspect ratio | about 2:1 | 199.6 x 103.7 um (1.92) | r08, 1ca344a |
 | cells, first synthesized netlist | about 50,000 planned | 52,575 without buffers and ties (55,879 in all), crossing FIFO depth 8 | r08, 1ca344a |
-| cells, final layout | | 60,857 standard cells, 8,408 um2, 59.6% of the core with the macros | b08 |
-| SLVT share | at most 28% of cells | 0% | b08, make slvt-share |
-| clock skew per fast domain, SS | 80 ps | sys_clk 40.1 ps, rx_clk 38.8 ps | b08, make clock-budget |
-| clock insertion per fast domain, SS | 350 ps | func 401.0 and 417.3 ps, shift 455.4 and 494.1 ps (sys_clk, rx_clk): not met | b08, make clock-budget |
-| clock pin slew at TT | 60 ps | 33.4 ps | b08 |
-| setup in every mode at SS | 0 ps | -60.0 ps (func, capture), -256.9 ps (shift) | b08 |
-| hold in every mode at FF and SS | 0 ps | -12.5 ps (shift, FF), -0.04 ps (func, capture, FF) | b08 |
-| slew at SS | 320 ps | 434 pins over, worst 411 ps | b08 |
-| static IR drop per rail | 2% | 1.25% (7.9 mV) | b08 |
-| power on the workload | | 70.9 mW | b08 |
-| router markers, DRC, LVS | none | 0, 0, clean | b08 |
-| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b08, make scan-shift |
+| cells, final layout | | 61,183 standard cells, 8,432.9 um2, 59.7% of the core with the macros | b08e |
+| SLVT share | at most 28% of cells | 0% | b08e, make slvt-share |
+| clock skew per fast domain, SS | 80 ps | sys_clk 43.2 ps, rx_clk 39.4 ps | b08e, make clock-budget |
+| clock insertion per fast domain, SS | 350 ps | func 402.5 and 425.7 ps, shift 458.9 and 493.7 ps (sys_clk, rx_clk): not met | b08e, make clock-budget |
+| clock pin slew at TT | 60 ps | 37.0 ps | b08e |
+| setup in every mode at SS | 0 ps | -30.5 ps (func, capture, 8 endpoints), +249.6 ps (shift) | b08e |
+| hold in every mode at FF and SS | 0 ps | -4.8 ps (every mode, FF, 5 endpoints) | b08e |
+| slew at SS | 320 ps | 152 pins over, worst 460 ps | b08e |
+| static IR drop per rail | 2% | 1.25% (7.9 mV) | b08e |
+| power on the workload | | 70.9 mW | b08e |
+| router markers, DRC, LVS | none | 0, 0, clean | b08e |
+| signal routing layers | M1 to M7 | M1 to M7 | b08e, make layout-check |
+| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b08e, make scan-shift |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants, 1ca344a |
 | coverage | 90% lines and branches | 98.98% lines, 98.39% branches | signoff coverage, 1ca344a |
 
@@ -70,25 +70,30 @@ through) unless a run is named.
 Closed: the specification and interface, the review table, the reference
 model, the full RTL and its freeze with the outline, a bench of ten runs that
 passes on it, mutants and coverage above their bars, constraints for the three
-modes, and a flow from RTL to GDS in which every stage is scripted and made by
-`make`. b08 routes with no marker and passes DRC, LVS, IR drop and the clock
-checks at sign-off. The hand-off views are built by `make views`: GDS, LEF,
-Liberty at SS, TT and FF (a session each, without port drivers), netlist,
-SPEF, SDC for func, shift and capture, and the pin file (see the integration
-notes). There is one level, so flat timing is the sign-off's own.
+modes, and a flow from RTL to GDS in which every stage, the ECO included, is
+scripted and made by `make`. b08e, through the ECO to GDS, routes with no
+marker and passes DRC, LVS, IR drop and the clock checks at sign-off. The
+hand-off views are built by `make views`: GDS, LEF, Liberty at SS, TT and FF
+(a session each, without port drivers), netlist, SPEF, SDC for func, shift and
+capture, and the pin file (see the integration notes). There is one level, so
+flat timing is the sign-off's own.
 
 Open, each in signoff/pending with its figure:
 
-- Slack and electrical on b08, all repaired by the ECO rounds but not yet
-  routed. The ECO's routing now routes only the nets the rounds left without
-  wires, after two faults of its first version (extraction in the same session
-  and the kept guides, runs/backend_third_pass.rst), and routes again the nets
-  of every pin that DRT-1231 names. It has not yet finished in any run.
-- The clock insertion budget, missed by three attempts (trial tree, b05, b08).
-  The part ahead of the tree root and five tree levels leave no room for 350
-  ps without a tree built by hand.
-- `make signoff` from a clean checkout runs the full ECO, which has not run to
-  the end, so it does not yet reproduce b08, whose ECO was passed through.
+- Slack and electrical on b08e (runs/backend_fourth_pass.rst). The ECO's
+  rounds repaired them with the nets they touched still unwired, then the
+  whole block was routed again, and the new route took back about 50 ps of
+  setup on rx_clk and left 152 pins over the slew limit. An incremental route of a
+  second set of rounds stopped on about 1,000 markers and is not in the
+  Makefile.
+- The clock insertion budget, missed by the trial tree, b05 and b08 (b08e),
+  and not met by trials c9 and c10 (SLVT, and no latency balancing). The gated
+  branches behind the 44 functional clock gates set the latest arrival; 350 ps
+  needs a tree built by hand.
+- `make signoff` from a clean checkout has not been seen to finish. A clean
+  checkout rebuilt b08's netlist and placement through the test-mode hold
+  repair to the same DEF; its routing and ECO were still running when this
+  was written (runs/backend_fourth_pass.rst).
 
 Known weaknesses, seen in runs and in review of the bench:
 
@@ -134,6 +139,7 @@ Flow stages, each with its checkpoint under build/uba:
     make scan cts test-hold route eco finish       # scan chains to GDS
     make views                                     # hand-off views in build/uba/views
     make clock-budget                              # skew and insertion per mode
+    make layout-check                              # outline, pins, chains and routing layers of the final layout
     make signoff                                   # every stage and view, then the whole sign-off
 
 `NUM_THREADS` (default 8) pins the thread count, so runs repeat exactly. A stage
