@@ -123,16 +123,16 @@ What has run
    * - R1, R3, R4, R5, S2, S3, S4, S6
      - The named bench runs pass on the RTL.
    * - R2
-     - The assertion holds in every bench run. The sign-off crossings check passes on b08 and b08e.
+     - The assertion holds in every bench run. The sign-off crossings check passes on b08, b08e and b08c.
    * - R6, S1
      - make controller-sim passes on the synthesized controllers, and fails on netlists with the mux on raw scan_en, the gate test enable on scan_en, or no AND after the select flop.
    * - S5
-     - make controller-sim passes on the final netlist of b08e. On b08, sign-off timed scan_en into the controllers' first flops at -256.9 ps in shift, because hold cells sat on the shared scan_en stem. The ECO's shift round gives those pins a buffer of their own, and on b08e sign-off's setup in shift is +249.6 ps.
+     - make controller-sim passes on the final netlists of b08e and b08c. On b08, sign-off timed scan_en into the controllers' first flops at -256.9 ps in shift, because hold cells sat on the shared scan_en stem. The ECO's shift round gives those pins a buffer of their own, and sign-off's setup in shift is +249.6 ps on b08e and +245.2 ps on b08c.
    * - R7
-     - The trial tree, b05 and b08 miss the insertion budget in every mode (b08e on its final layout: 402.5 ps on sys_clk and 425.7 ps on rx_clk in func, 493.7 ps on rx_clk in shift); skew is within 80 ps (43.2 and 39.4 ps). Trials c9 and c10 did not meet it either. Open.
+     - The trial tree, b05 and b08 miss the insertion budget in every mode (b08c on its final layout: 403.6 ps on sys_clk and 432.0 ps on rx_clk in func, 483.8 ps on rx_clk in shift); skew is within 80 ps (43.9 and 38.9 ps). Trials c9 and c10 did not meet it either. Open.
    * - R8
-     - Run on b08 and b08e, fed at the M7 pins with each SRAM at 3 mW added: 1.25% (7.9 mV) against 2%, after denser M5 straps over the macros (b06: 2.41%).
+     - Run on b08, b08e and b08c, fed at the M7 pins with each SRAM at 3 mW added: 1.25% (7.9 mV) against 2%, after denser M5 straps over the macros (b06: 2.41%).
    * - R9
-     - The floorplan check passes, global routing of b07, b08 and b08e's ECO reports no overflow, and all three route to the end with no marker.
+     - The floorplan check passes, global routing of b07, b08 and the ECO of b08e and b08c reports no overflow, and all route to the end with no marker.
    * - R10
      - Recorded in runs/first_synthesis.rst: the count stays above 50,000 at every depth, the depth is 8 and the planned size is corrected.

@@ -6,7 +6,7 @@ and the specification's uncertainty, worst over sys_clk and rx_clk. Hold is at
 the stage's own corner, with ideal clocks before the tree. Cells count all
 cells of the synthesized netlist.
 
-runs/signoff.csv holds the main figures of the whole sign-off run on b08e, as
+runs/signoff.csv holds the main figures of the whole sign-off run on b08c, as
 written by ``signoff run signoff/uba.toml --record``. The sign-off's record
 check compares later runs with it.
 
@@ -188,4 +188,15 @@ check compares later runs with it.
      - 1,013
      - 
      - 
+     - backend_fourth_pass.rst
+   * - b08c
+     - 368a3f5 (make signoff from a clean checkout)
+     - GDS, whole sign-off
+     - +0.35 (func)
+     - 0
+     - -2.0
+     - 0
+     - 0 (0 at sign-off)
+     - 8,432.9 (cells only)
+     - 61,182
      - backend_fourth_pass.rst

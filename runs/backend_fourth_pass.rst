@@ -1,16 +1,18 @@
-Fourth pass: ECO to the end, a clean checkout, and two clock trials (b08e)
-========================================================================
+Fourth pass: ECO to the end, a clean checkout, two clock trials (b08e, b08c)
+============================================================================
 
 This pass took b08's routed block through the ECO stage to GDS, the hand-off
-views and a whole sign-off run, built the flow again from a clean checkout,
-and tried two more clock trees. All runs used 8 threads unless a run says
+views and a whole sign-off run (b08e), built everything again with
+``make signoff`` from a clean checkout (b08c), and tried two more clock
+trees. All runs used 8 threads unless a run says
 otherwise.
 
 ECO routed to the end: b08e
 ---------------------------
 
 b08e is b08's routed block (flow of b9c5869) through the ECO stage of
-368a3f5, on 8 threads. The func round no longer routes only the nets that the
+368a3f5, on 8 threads. The rounds ran from the working copy before that
+commit, whose full route took the same steps in an earlier form of the code. The func round no longer routes only the nets that the
 rounds left without wires: that stopped twice on b08 with DRT-1231 (a pin
 without access point), each time on a net that had kept its wires. It removes
 every wire and routes the whole block again from a fresh global route. The
@@ -69,7 +71,7 @@ Sign-off on b08e
 ----------------
 
 ``make finish views`` on b08e, then ``signoff run signoff/uba.toml --record``
-(runs/signoff.csv now holds b08e's figures):
+(runs/signoff.csv held b08e's figures until b08c's replaced them):
 
 ::
 
@@ -150,23 +152,81 @@ on insertion:
      - 493.7
      - 39.4
 
-Reproduction from a clean checkout
-----------------------------------
+Reproduction from a clean checkout: b08c
+----------------------------------------
 
-A clean clone of 3dc9336 with an empty build folder ran ``make test-hold``
-on 8 threads: synthesis to the hold repair of the test modes in 20 minutes.
+b08c is ``make signoff`` from a clean clone with an empty build folder, on 8
+threads. The clone was made at 3dc9336 and brought forward as the commits
+landed: ``make test-hold`` there, ``make eco`` at 368a3f5 and ``make signoff``
+at 8f4748a. None of the stages' inputs changed between those commits, so make
+ran each stage once, as one ``make signoff`` would. By the checkpoints' times,
+synthesis to the test-mode hold repair took 26 minutes, routing 47, the ECO
+48 (45.3 of them in the new route), finish 4, the views 3, and the sign-off
+run with the own scripts 17.
+
 Its netlist (1_synth.v) is identical to b08's, byte for byte, as are its
 checkpoints up to global placement (4_1_global.odb). From detailed placement
-on, the .odb files differ in their bytes but not in content as far as we
-compared: 5_hold.odb written out as DEF from either build gives the same file,
-and the stage reports give the same slack, cell count and area. The routing,
-ECO and finish stages were not run from the clean checkout.
+on, the .odb files differ in their bytes: 5_hold.odb written out as DEF from
+either build gives the same file, and the stage reports give the same slack,
+cell count and area up to routing. The router's first passes then differed
+slightly (8,755 and 1,109 markers against b08's 8,743 and 1,090), the ECO's
+rounds saw slack within 1.1 ps of b08's, and the ECO's new route came out
+far from b08e's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at sign-off
+     - b08e
+     - b08c
+   * - setup at SS, worst mode
+     - -30.5 ps, 8 endpoints
+     - +0.35 ps
+   * - hold at FF, worst mode
+     - -4.8 ps, 5 endpoints
+     - -2.0 ps, 1 endpoint (payload buffer to an SRAM's write data)
+   * - pins over the slew limit at SS
+     - 152, worst 460 ps
+     - 146, worst 398 ps
+   * - pins over the capacitance limit at SS
+     - 0
+     - 1 (23.36 fF, limit 23.04)
+   * - cell area
+     - 8,432.9 um2
+     - 8,432.9 um2
+
+The whole route of the ECO moves setup by 30 ps or so between two runs that
+start from layouts the same in DEF. The sign-off run of ``make signoff``
+failed its record check against b08e's figures (setup slack +0.000354 ns,
+recorded as -0.030481), and was otherwise SIGNOFF OPEN on slack and
+electrical; its own scripts gave the same verdicts as on b08e (the clock
+budget fails: insertion 403.6 to 483.8 ps, skew 43.9 and 38.9 ps). b08c is
+the layout that ``make signoff`` rebuilds, so a second sign-off run on it with
+``--record`` wrote runs/signoff.csv, and its figures stand in the README:
+
+::
+
+   SIGNOFF OPEN uba (not signed off): 25 passed; open: slack, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail hold/func/FF: -0.002047 ns, u_payload_buffer.hold_data[13]_reg/QN to
+        u_payload_buffer.g_bank[1].u_bank.u_ram/wd_in[13]; 1 of 13914 endpoints
+   fail slew/func/SS: 146 pins over; worst u_rx_correlator.partial[1][361]_reg/D
+        0.3979 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst _089227_/Y 23.36 fF (at most 23.04)
+
+The clone has no lock folder beside it, so lock had nothing to compare there;
+it passes in the project's checkout. IR drop is 1.25% (7.9 mV), clock pin
+slew at TT 37.1 ps and power on the workload 70.9 mW, as on b08e. The own
+scripts: layout-check, scan-shift (8 of 8 chains, 6,584 flops), slvt-share
+(0%), four-state and controller-sim pass, and clock-budget fails on insertion
+(403.6 and 432.0 ps in func, 458.9 and 483.8 ps in shift; skew 43.9 and 38.9
+ps).
 
 Clock tree trials c9 and c10
 ----------------------------
 
-Two more trials of the tree stage ran on the placement of a clean checkout
-(identical to b08's, see above), in a scratch copy of the flow, 4 threads, and
+Two more trials of the tree stage ran on b08c's scan-stitched placement
+(the same as b08's in DEF, see above), in a scratch copy of the flow, 4 threads, and
 were judged by scripts/clock_budget.tcl on the tree stage's estimate at SS.
 Neither is in the flow.
 

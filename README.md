@@ -9,25 +9,27 @@ bursts, and hands word-aligned payload to the FEC decoder. It is one flat block
 in ASAP7 with eight SRAM macros, four clocks and three modes (func, shift,
 capture), with full scan and clock gating.
 
-![Routed block, run b08e](runs/b08e_final.png)
+![Routed block, run b08c](runs/b08c_final.png)
 
-The picture is run b08e: b08's routed block (flow of commit b9c5869) through
-the ECO stage of commit 368a3f5, routed again to the end with no router
-marker. The correlator fills the west end, the macros sit in facing pairs
-along the north edge, and the pins are on the south and west edges.
+The picture is run b08c: `make signoff` from a clean checkout, with the flow
+of commit 368a3f5, routed to the end with no router marker. The correlator
+fills the west end, the macros sit in facing pairs along the north edge, and
+the pins are on the south and west edges.
 
 ## Status
 
-The design is not signed off. The whole sign-off on b08e gives SIGNOFF OPEN:
-26 checks pass, among them routing, DRC, LVS, IR drop, clocks, equivalence,
+The design is not signed off. The whole sign-off on b08c gives SIGNOFF OPEN:
+25 checks pass (lock had no lock folder to compare in that clone, and passes
+in the project's checkout), among them routing, DRC, LVS, IR drop, clocks, equivalence,
 gate-level simulation and crossings, and the two that fail stand in
-signoff/pending. Setup misses by 30.5 ps at SS on eight correlator registers
-in func and capture, hold by 4.8 ps at FF on five correlator scan-in pins,
-and 152 pins exceed the slew limit at SS. The ECO repaired all of these in its
-own timing, then routed the whole block again, which moved them back; an
-incremental route after it did not converge. The clock tree misses its
-insertion budget of 350 ps (402 to 494 ps), which our clock budget script
-reports; the other own scripts pass on the final layout.
+signoff/pending. Setup is met in every mode (+0.35 ps at SS), hold misses by
+2.0 ps at FF on one SRAM write-data pin, 146 pins exceed the slew limit at SS
+and one the capacitance limit. The ECO repaired all of these in its own
+timing, then routed the whole block again, which moved them back; the same
+flow on the same placement gave -30.5 ps of setup in another run (b08e). The
+clock tree misses its insertion budget of 350 ps (403.6 to 483.8 ps), which
+our clock budget script reports; the other own scripts pass on the final
+layout.
 
 The RTL is frozen as it stands at commit 1ca344a, the last change to any RTL,
 model or bench file, and with it the outline: die 203.904 x 108.000 um, core
@@ -36,8 +38,8 @@ fails on any other die.
 
 ## Targets and results
 
-Figures from the whole sign-off run on b08e (b08 of commit b9c5869 through the
-ECO of commit 368a3f5) unless a run is named.
+Figures from the whole sign-off run on b08c (`make signoff` from a clean
+checkout, flow of commit 368a3f5) unless a run is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -49,19 +51,19 @@ ECO of commit 368a3f5) unless a run is named.
 | utilization at the floorplan | 54% | 53.98% | r08, 1ca344a |
 | core aspect ratio | about 2:1 | 199.6 x 103.7 um (1.92) | r08, 1ca344a |
 | cells, first synthesized netlist | about 50,000 planned | 52,575 without buffers and ties (55,879 in all), crossing FIFO depth 8 | r08, 1ca344a |
-| cells, final layout | | 61,183 standard cells, 8,432.9 um2, 59.7% of the core with the macros | b08e |
-| SLVT share | at most 28% of cells | 0% | b08e, make slvt-share |
-| clock skew per fast domain, SS | 80 ps | sys_clk 43.2 ps, rx_clk 39.4 ps | b08e, make clock-budget |
-| clock insertion per fast domain, SS | 350 ps | func 402.5 and 425.7 ps, shift 458.9 and 493.7 ps (sys_clk, rx_clk): not met | b08e, make clock-budget |
-| clock pin slew at TT | 60 ps | 37.0 ps | b08e |
-| setup in every mode at SS | 0 ps | -30.5 ps (func, capture, 8 endpoints), +249.6 ps (shift) | b08e |
-| hold in every mode at FF and SS | 0 ps | -4.8 ps (every mode, FF, 5 endpoints) | b08e |
-| slew at SS | 320 ps | 152 pins over, worst 460 ps | b08e |
-| static IR drop per rail | 2% | 1.25% (7.9 mV) | b08e |
-| power on the workload | | 70.9 mW | b08e |
-| router markers, DRC, LVS | none | 0, 0, clean | b08e |
-| signal routing layers | M1 to M7 | M1 to M7 | b08e, make layout-check |
-| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b08e, make scan-shift |
+| cells, final layout | | 61,182 standard cells, 8,432.9 um2, 59.7% of the core with the macros | b08c |
+| SLVT share | at most 28% of cells | 0% | b08c, make slvt-share |
+| clock skew per fast domain, SS | 80 ps | sys_clk 43.9 ps, rx_clk 38.9 ps | b08c, make clock-budget |
+| clock insertion per fast domain, SS | 350 ps | func 403.6 and 432.0 ps, shift 458.9 and 483.8 ps (sys_clk, rx_clk): not met | b08c, make clock-budget |
+| clock pin slew at TT | 60 ps | 37.1 ps | b08c |
+| setup in every mode at SS | 0 ps | +0.35 ps (func, capture), +245.2 ps (shift); -30.5 ps in b08e | b08c |
+| hold in every mode at FF and SS | 0 ps | -2.0 ps (every mode, FF, 1 endpoint) | b08c |
+| slew and capacitance at SS | 320 ps, Liberty capacitance | 146 pins over the slew limit, worst 398 ps; 1 over capacitance | b08c |
+| static IR drop per rail | 2% | 1.25% (7.9 mV) | b08c |
+| power on the workload | | 70.9 mW | b08c |
+| router markers, DRC, LVS | none | 0, 0, clean | b08c |
+| signal routing layers | M1 to M7 | M1 to M7 | b08c, make layout-check |
+| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b08c, make scan-shift |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff mutants, 1ca344a |
 | coverage | 90% lines and branches | 98.98% lines, 98.39% branches | signoff coverage, 1ca344a |
 
@@ -71,29 +73,28 @@ Closed: the specification and interface, the review table, the reference
 model, the full RTL and its freeze with the outline, a bench of ten runs that
 passes on it, mutants and coverage above their bars, constraints for the three
 modes, and a flow from RTL to GDS in which every stage, the ECO included, is
-scripted and made by `make`. b08e, through the ECO to GDS, routes with no
-marker and passes DRC, LVS, IR drop and the clock checks at sign-off. The
-hand-off views are built by `make views`: GDS, LEF, Liberty at SS, TT and FF
-(a session each, without port drivers), netlist, SPEF, SDC for func, shift and
-capture, and the pin file (see the integration notes). There is one level, so
-flat timing is the sign-off's own.
+scripted and made by `make`. `make signoff` from a clean checkout rebuilt
+every result (b08c) in about two and a half hours on 8 threads and ran the
+whole sign-off and the own scripts. b08c routes with no marker and passes
+DRC, LVS, IR drop and the clock checks at sign-off. The hand-off views are
+built by `make views`: GDS, LEF, Liberty at SS, TT and FF (a session each,
+without port drivers), netlist, SPEF, SDC for func, shift and capture, and the
+pin file (see the integration notes). There is one level, so flat timing is
+the sign-off's own.
 
 Open, each in signoff/pending with its figure:
 
-- Slack and electrical on b08e (runs/backend_fourth_pass.rst). The ECO's
-  rounds repaired them with the nets they touched still unwired, then the
-  whole block was routed again, and the new route took back about 50 ps of
-  setup on rx_clk and left 152 pins over the slew limit. An incremental route of a
-  second set of rounds stopped on about 1,000 markers and is not in the
-  Makefile.
-- The clock insertion budget, missed by the trial tree, b05 and b08 (b08e),
-  and not met by trials c9 and c10 (SLVT, and no latency balancing). The gated
-  branches behind the 44 functional clock gates set the latest arrival; 350 ps
-  needs a tree built by hand.
-- `make signoff` from a clean checkout has not been seen to finish. A clean
-  checkout rebuilt b08's netlist and placement through the test-mode hold
-  repair to the same DEF; its routing and ECO were still running when this
-  was written (runs/backend_fourth_pass.rst).
+- Slack and electrical on b08c (runs/backend_fourth_pass.rst): hold -2.0 ps
+  at FF on one SRAM write-data pin, 146 pins over the slew limit at SS and one
+  over the capacitance limit. The ECO's rounds repair them with the nets they
+  touch still unwired, then route the whole block again, and that route moves
+  setup by some 30 ps from one run to the next (b08e: -30.5 ps, b08c: +0.35
+  ps). An incremental route of a second set of rounds stopped on about 1,000
+  markers and is not in the Makefile.
+- The clock insertion budget, missed by the trial tree, b05 and b08 (b08e,
+  b08c), and not met by trials c9 and c10 (SLVT, and no latency balancing).
+  The gated branches behind the 44 functional clock gates set the latest
+  arrival; 350 ps needs a tree built by hand.
 
 Known weaknesses, seen in runs and in review of the bench:
 
