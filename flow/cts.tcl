@@ -193,7 +193,7 @@ estimate_parasitics -placement
 # tck reaches each controller over 150 um or so from the west edge, and each fast clock
 # crosses 50 to 80 um from its port buffer to its controller. With one buffer at the tck
 # pin, the controllers' tck flops saw 230 ps of slew at TT. Each such net gets a chain of
-# strong buffers, one at least every 50 um, and is routed with double width and spacing.
+# strong buffers, one at least every 50 um, and is routed with double spacing.
 set trunk_spacing 100.0
 set trunk_master BUFx16f_ASAP7_75t_SL
 set trunk_nets {}
@@ -253,21 +253,23 @@ foreach domain {sys_clk rx_clk pclk} root $root_nets {
 global_connect
 detailed_placement
 
-# The trunks get double width and spacing on M4 to M7, the root and branch nets double
-# spacing only. Branch nets of double width left 27 RECTONLY markers on M5 where they
-# meet the vias down to their loads (b10), which the router could not clear.
+# Every clock net from the ports down to the leaf buffers keeps its layer's own width
+# and gets double spacing on M4 to M7. The LEF's width table allows 24, 120, 216 nm and
+# so on for M4 and M5 (32, 160, 288 nm for M6 and M7), so the double width used before
+# is not among its widths, and at that width its spacing table asks 72 nm from any
+# neighbour. The ECO's router left one M4 wire 60 nm from such a tck trunk (b13), and
+# branch nets of double width left 27 RECTONLY markers on M5 (b10). At the layer's own
+# width the wide-metal row of the table never applies.
 set tech [ord::get_db_tech]
-set ndr_widths {}
 set single_widths {}
 set ndr_spacings {}
 foreach layer_name {M4 M5 M6 M7} {
     set layer [$tech findLayer $layer_name]
     set width [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
-    lappend ndr_widths $layer_name [expr {2.0 * $width}]
     lappend single_widths $layer_name $width
     lappend ndr_spacings $layer_name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
 }
-create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
+create_ndr -name clock_trunk -width $single_widths -spacing $ndr_spacings
 create_ndr -name clock_branch -width $single_widths -spacing $ndr_spacings
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -279,7 +281,7 @@ foreach level [array names ::clock_build_levels] {
 foreach net $branch_nets {
     assign_ndr -ndr clock_branch -net [$net getName]
 }
-puts "cts: [llength $trunk_nets] trunk nets with double width and spacing,\
+puts "cts: [llength $trunk_nets] trunk nets with double spacing,\
     [llength $branch_nets] root and branch nets with double spacing"
 
 estimate_parasitics -placement

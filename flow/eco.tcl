@@ -28,10 +28,9 @@ set_global_routing_layer_adjustment M4-M7 0.15
 set block [ord::get_db_block]
 
 # CLOCK RULES
-# The tree stage gives the trunk rule double spacing (48 nm on M4 and M5, 64 nm on M6
-# and M7), below the 72 nm that the LEF's spacing table asks beside metal of the rule's
-# width. The router held the ECO's wires to the rule and left one M4 spacing marker
-# beside a tck trunk on b12, so each rule's spacing is raised to the table's first.
+# The tree stage's rules keep each layer's own width, where the LEF's spacing table asks
+# no more than the rules' double spacing. A rule of greater width (b13 had 48 nm trunks on
+# M4, beside which the table asks 72 nm) gets its spacing raised to the table's here.
 set tech [ord::get_db_tech]
 foreach rule_name {clock_trunk clock_branch} {
     set rule [$block findNonDefaultRule $rule_name]
