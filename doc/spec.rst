@@ -328,8 +328,11 @@ the tree builder only balances pclk. Each controller is placed at the mean
 position of its domain's registers, which makes both its func and its shift
 insertion small, since the tck trunk then ends where the fast clock's trunk
 ends. The port net of each fast clock and each tck trunk is a chain of BUFx16f
-repeaters, one at least every 100 um, routed with double width and spacing on
-M4 to M7. Below the controller the registers are split by bisection until a
+repeaters, one at least every 100 um, routed at its layer's own width with
+double spacing on M4 to M7, as the root and branch nets are. The LEF's width
+table has no double width (24, 120, 216 nm and so on for M4 and M5), and beside
+metal wider than 25 nm its spacing table asks 72 nm, which an ECO route once
+broke beside a trunk of double width (b13). Below the controller the registers are split by bisection until a
 cluster holds at most 16 registers within 25 um, and each cluster gets a
 BUFx12f leaf buffer at its centre. Each functional clock gate is copied once
 for each cluster of its own registers, as an ICGx5 at the cluster's centre
