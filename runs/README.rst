@@ -267,3 +267,25 @@ check compares later runs with it.
      - 8,495.4 (cells only)
      - 60,844
      - backend_fifth_pass.rst
+   * - b14
+     - 301ad54 (make signoff from an empty build folder)
+     - GDS, whole sign-off; routing, DRC and LVS pass, fails only on the pending row that it no longer needs
+     - +36.3 (func, capture)
+     - 0
+     - +7.7 (shift, SS)
+     - 0
+     - 0
+     - 8,490.8 (cells only)
+     - 60,781
+     - backend_sixth_pass.rst
+   * - b15
+     - df56755, side branch not merged (make signoff NUM_THREADS=7 from an empty build folder)
+     - GDS, whole sign-off, SIGNOFF OPEN on 8 spacing markers beside the wide trunks; own scripts stopped
+     - +47.4 (func, capture)
+     - 0
+     - +6.0 (shift, FF)
+     - 0
+     - 0 (8 at sign-off)
+     - 8,497.0 (cells only)
+     - 60,873
+     - backend_sixth_pass.rst

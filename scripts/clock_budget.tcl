@@ -107,7 +107,9 @@ proc rise_arrival {name} {
 }
 
 # Delay of each part of the clock path to one register pin. A wire counts to its
-# driver's part, and the last wire to the register is a part of its own.
+# driver's part, and the last wire to the register is a part of its own. The root
+# buffer is named <domain>_root in the tree stage and <domain>_root_buffer after
+# finish, which gives the name <domain>_root to its output net.
 proc path_parts {name controller} {
     set vertex [lindex [[get_pins $name] vertices] 0]
     set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -132,7 +134,7 @@ proc path_parts {name controller} {
         } elseif {[get_property $pin direction] eq "output" || $instance eq ""} {
             if {[string match $controller.* $instance]} {
                 set part "controller gate and mux"
-            } elseif {[string match *_root $instance]} {
+            } elseif {[string match *_root $instance] || [string match *_root_buffer $instance]} {
                 set part root
             } elseif {[string match *_branch* $instance]} {
                 set part branches
