@@ -4,7 +4,9 @@ Wurtzite-UBA integration notes
 Wurtzite-UBA is placed once per PON port in the OLT MAC, as a hard block named
 uba with no parameters. Its ports, registers and behaviour are given in the
 Wurtzite-UBA interface note. These notes cover what the top needs to place,
-clock, test and time it.
+clock, test and time it. They go with Release 1.0, commit 93f9161, whose
+release run b16 gave the figures quoted here; the views are those that ``make
+views`` writes from that run's database.
 
 Outline and pins
 ----------------
@@ -33,7 +35,7 @@ Power
 
 Sign-off takes the power of the final netlist with its parasitics on the
 bench's workload run (back-to-back bursts at the full line rate) at SS. On
-b13 it is 72.0 mW, of which 58.5 mW is the SRAMs' share, an
+the release run b16 it is 72.0 mW, of which 58.5 mW is the SRAMs' share, an
 estimate from their typical-only Liberty with 3 mW a macro added. The static IR
 drop at that power, fed at the M7 pins, is 1.25% (7.9 mV) of the supply.
 

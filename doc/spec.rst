@@ -330,10 +330,10 @@ insertion small, since the tck trunk then ends where the fast clock's trunk
 ends. The port net of each fast clock and each tck trunk is a chain of BUFx16f
 repeaters, one at least every 100 um, routed at its layer's own width with
 double spacing on M4 to M7, as the root and branch nets are. The LEF's width
-table has no double width (24, 120, 216 nm and so on for M4 and M5), and beside
-metal wider than 25 nm its spacing table asks 72 nm, which an ECO route once
-broke beside a trunk of double width (b13). Below the controller the registers are split by bisection until a
-cluster holds at most 16 registers within 25 um, and each cluster gets a
+table has no double width (24, 120, 216 nm and so on for M4 and M5), and
+beside metal wider than 25 nm its spacing table asks 72 nm, which the router
+broke beside trunks of double width (b13, b15). Below the controller the
+registers are split by bisection until a cluster holds at most 16 registers within 25 um, and each cluster gets a
 BUFx12f leaf buffer at its centre. Each functional clock gate is copied once
 for each cluster of its own registers, as an ICGx5 at the cluster's centre
 that drives the registers directly. Copies share the enable and the test
@@ -411,7 +411,54 @@ that drives it.
      - 293.1
 
 Skew at the tree stage is 47.6 ps in sys_clk and 35.4 ps in rx_clk, against
-80 ps. The final figures, on the extracted layout, are in the README.
+80 ps. On the extracted layout of the release run b16 the same parts read:
+
+.. list-table:: Insertion on the final layout of b16, SS, ps
+   :header-rows: 1
+
+   * - part
+     - sys_clk func
+     - rx_clk func
+     - sys_clk shift
+     - rx_clk shift
+   * - port or tck pin, trunk to the controller
+     - 65.3
+     - 85.2
+     - 103.1
+     - 110.1
+   * - controller gate and mux
+     - 38.9
+     - 38.0
+     - 23.0
+     - 23.0
+   * - root buffer
+     - 54.0
+     - 42.8
+     - 54.0
+     - 42.8
+   * - branch levels
+     - 87.2
+     - 89.0
+     - 87.2
+     - 89.0
+   * - functional gate or leaf buffer
+     - 31.9
+     - 31.3
+     - 31.9
+     - 31.3
+   * - leaf wire
+     - 2.4
+     - 2.1
+     - 2.4
+     - 2.1
+   * - total, against 350
+     - 279.8
+     - 288.5
+     - 301.6
+     - 298.4
+
+Every part stays within its budget except the rx_clk tck trunk in shift,
+0.1 ps over its 110 ps. Skew is 44.7 ps in sys_clk and 39.4 ps in rx_clk.
 
 Under the 5% OCV only the parts of two clock paths below their common point
 cost margin, since the sign-off removes the common part's pessimism. On

@@ -7,8 +7,8 @@ the stage's own corner, with ideal clocks before the tree. Cells count all
 cells of the synthesized netlist up to b01, and the standard cells at the
 stage reached from b05 on.
 
-runs/signoff.csv holds the main figures of the whole sign-off run on b13, as
-written by ``signoff run signoff/uba.toml --record``. The sign-off's record
+runs/signoff.csv holds the main figures of the whole sign-off run on the
+release run b16, as written by ``signoff run signoff/uba.toml --record``. The sign-off's record
 check compares later runs with it.
 
 .. list-table::
@@ -288,4 +288,15 @@ check compares later runs with it.
      - 0 (8 at sign-off)
      - 8,497.0 (cells only)
      - 60,873
+     - backend_sixth_pass.rst
+   * - b16
+     - 93f9161, Release 1.0 (make signoff from an empty build folder)
+     - GDS, whole sign-off, SIGNOFF PASS; --release and --record runs on its build folder
+     - +36.3 (func, capture)
+     - 0
+     - +7.7 (shift, SS)
+     - 0
+     - 0
+     - 8,490.8 (cells only)
+     - 60,781
      - backend_sixth_pass.rst

@@ -114,6 +114,18 @@ failed on one item only, the pending row that b14 no longer needs:
    SIGNOFF FAIL uba (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Routing, DRC and LVS passed. Commit 93f9161 then emptied signoff/pending.
+With that empty file in b14's clone, ``signoff run signoff/uba.toml
+--release -j 4`` on b14's build folder (its own --out) passed:
+
+::
+
+   PASS  routing      5 of 5 items passed, 623 s
+   PASS  mutants      2 of 2 items passed, 1568 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS uba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This was a trial of the release bars on b14, not the release run, which
+must start from an empty build folder at the release commit (b16 below).
 
 .. list-table:: b13 against b14, at sign-off
    :header-rows: 1
@@ -255,3 +267,66 @@ was not merged.
    * - b14
      - own width, double spacing
      - 0
+
+b16: the release run
+--------------------
+
+b16 is ``make signoff`` from a clean checkout of 93f9161 with an empty
+build folder and 8 threads: b14's flow with signoff/pending empty and the
+specification's new text. Every figure of its sign-off report equals b14's
+(120 figures compared, only the RTL simulation's run time differs), and its
+route took the same iterations (12,600, 1,384, 642, 5, 0 markers).
+
+::
+
+   SIGNOFF PASS uba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   clock budget: passed (insertion 350.0 ps, skew 80.0 ps)
+   scan-shift: PASS
+   slvt-share: PASS
+   four-state: PASS
+   controller-sim: PASS
+   controller-sim-final: PASS (SS FF)
+   views-check: PASS
+
+Then, on its build folder, each in a run of its own (signoff does not take
+``--release`` and ``--record`` together):
+
+::
+
+   signoff run signoff/uba.toml --release      SIGNOFF PASS uba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/uba.toml --record       SIGNOFF PASS uba: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The --record run wrote runs/signoff.csv. make clock-budget with the script of
+a266867, whose breakdown names the root buffer, printed the parts in the
+specification's table on b16's database (totals and verdicts as in the
+release run).
+
+.. list-table:: b16 at sign-off
+   :header-rows: 1
+
+   * - figure
+     - b16
+   * - setup at SS (func, capture; shift)
+     - +36.3 ps; +399.9 ps
+   * - hold (worst: shift at SS; func and capture at FF)
+     - +7.7 ps; +10.0 ps
+   * - slew and capacitance at SS
+     - 0 pins over; worst 284.4 ps, 17.3 fF
+   * - clock insertion, func and shift
+     - 279.8 and 288.5 ps; 301.6 and 298.4 ps
+   * - skew, sys_clk and rx_clk
+     - 44.7 and 39.4 ps
+   * - clock pin slew at TT
+     - 31.7 ps
+   * - router markers, DRC, LVS
+     - 0, 0, pass
+   * - IR drop
+     - 1.25% (7.9 mV)
+   * - power on the workload, SS
+     - 72.0 mW (58.5 mW in the SRAMs, estimate)
+   * - placed cells, cell area, utilization
+     - 60,781, 8,490.8 um2, 60.0%
+
+Still open from the closure issue: placed setup is +15.4 ps (sys_clk) and
++20.2 ps (rx_clk) against the aim of +30 ps; the rx_clk tck trunk takes
+110.1 ps in shift against its 110 ps part of the budget.

@@ -177,3 +177,41 @@ The controllers' pulses come 18 to 72 ps earlier than on b08c at SS, since
 the port nets are now repeater chains of SLVT cells. Every Liberty and SDC
 pair reads around the model, and the slack it reads there is negative by
 about the block's insertion, as the integration notes explain.
+
+The same checks on the release run b16
+--------------------------------------
+
+``make signoff`` from an empty build folder at 93f9161 (b16, see the sixth
+backend pass) ran every check above on its final layout, as part of the own
+scripts:
+
+::
+
+   SS: sys: 200 captures, 400 fast pulses, 0 fast pulses in shift, 1310 of 1310 tck pulses
+   SS: sys: tck pulses 115 to 115 ps late, 5014 to 5014 ps high; fast pulses 92 to 92 ps late, 493 to 493 ps high
+   SS: rx: tck pulses 120 to 120 ps late, 5017 to 5017 ps high; fast pulses 111 to 111 ps late, 655 to 655 ps high
+   FF: sys: tck pulses 79 to 79 ps late, 5007 to 5007 ps high; fast pulses 61 to 61 ps late, 485 to 485 ps high
+   FF: rx: tck pulses 84 to 84 ps late, 5009 to 5009 ps high; fast pulses 73 to 73 ps late, 647 to 647 ps high
+   controller-sim-final: PASS (SS FF)
+   scan-shift: 8 of 8 chains intact, 6584 flops, 953 tck cycles
+   four-state: 996 sys_clk and 96 pclk cycles checked, 0 unknown control outputs
+   views-check: PASS
+
+From views-check on b16:
+
+::
+
+   info  lib SS area: 12250.289 um2, LEF outline 22021.6 um2
+   info  lib SS worst setup: 2204.9 ps at scan_en
+   info  lib SS worst clock to output: 969.5 ps at scan_out[7]
+   info  lib SS worst setup at an SRAM port: 190.2 ps at scan_mode, estimate (typical-only SRAM)
+   info  lib SS sdc func worst setup slack: -153.9 ps, estimate where an SRAM port is on the path
+   info  lib SS sdc func worst hold slack: -144.6 ps, estimate where an SRAM port is on the path
+   info  lib SS sdc shift worst setup slack: -5250.2 ps, estimate where an SRAM port is on the path
+
+The negative slack around the model is that of the port-only SDCs, whose
+budgets count from the clock edge at the port (integration notes, section
+Hand-off views). The shift figure was not analysed. At-speed capture on the
+routed block is the sign-off's capture mode: setup +36.3 ps at SS and hold
++10.0 ps at FF on b16, with the crossing and pclk exceptions listed in the
+integration notes.

@@ -9,30 +9,21 @@ bursts, and hands word-aligned payload to the FEC decoder. It is one flat block
 in ASAP7 with eight SRAM macros, four clocks and three modes (func, shift,
 capture), with full scan and clock gating.
 
-![Routed block, run b13](runs/b13_final.png)
+![Routed block, run b16](runs/b16_final.png)
 
-The picture is run b13 (`make signoff` of commit acdfb38, with the build
-folder of b12). The correlator fills the west end, the macros sit in facing
-pairs along the north edge, and the pins are on the south and west edges. Its clock tree is in runs/b13_final_clock.png.
+The picture is run b16, the release run (`make signoff` from an empty build
+folder at commit 93f9161). The correlator fills the west end, the macros sit
+in facing pairs along the north edge, and the pins are on the south and west
+edges. Its clock tree is in runs/b16_final_clock.png.
 
 ## Status
 
-The design is not signed off. The whole sign-off on b13 fails on one check:
-routing, with one M4 spacing marker beside a tck trunk, which stands in
-signoff/pending with its cause. The record check failed too, since
-runs/signoff.csv then held b08c's figures, and the run with `--record` on b13
-replaced them. Every other check of the command passes,
-among them slack in every mode and corner (setup +36.1 ps at SS, hold
-+7.0 ps at FF), slew and capacitance, clocks, DRC, LVS, IR drop,
-equivalence, gate-level simulation and crossings. Every own script passes on
-the final layout, the clock budget of 350 ps among them.
-
-b13 is `make signoff` of commit acdfb38 in a clean checkout whose build
-folder came from b12 (`make signoff` from a clean checkout of bc34363, moved
-on to 68fd765 before its finish stage). The hash files show that every stage
-up to detailed routing had the same inputs at acdfb38, so make ran the ECO,
-finish, views, sign-off and own scripts again. No run has yet started from
-an empty build folder at acdfb38.
+The block is signed off. The release run b16, `make signoff` from an empty
+build folder at commit 93f9161, ended with SIGNOFF PASS, and every own script
+that `make signoff` runs after the sign-off passed on the final layout.
+On b16's build folder, `signoff run signoff/uba.toml --release` then passed
+with the release bars (29 checks passed, none open), and a run of its own with
+`--record` wrote runs/signoff.csv. signoff/pending is empty.
 
 The RTL is frozen as it stands at commit 1ca344a, the last change to any RTL
 file, and with it the outline: die 203.904 x 108.000 um, core 199.584 x
@@ -41,36 +32,36 @@ any other die. The bench and the reference model have gained runs since.
 
 ## Targets and results
 
-Figures from the sign-off run on b13 (`make signoff` of commit acdfb38, with
-the build folder of b12) unless a run is named.
+Figures from the release run b16 (`make signoff` from an empty build folder
+at commit 93f9161) unless a run is named.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b13 |
-| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b13 |
+| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b16 |
+| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b16 |
 | state read to write-back | at most 8 sys_clk cycles | 4 cycles, bound held by an RTL assertion | bench, 1ca344a |
-| sys_clk setup at SS, placed | WNS within 5% of 964.5 ps | +15.4 ps, TNS 0 | b12 place stage |
-| rx_clk setup at SS, placed | WNS within 5% of 1286 ps | +20.2 ps, TNS 0 | b12 place stage |
+| sys_clk setup at SS, placed | WNS within 5% of 964.5 ps | +15.4 ps, TNS 0 | b16 place stage |
+| rx_clk setup at SS, placed | WNS within 5% of 1286 ps | +20.2 ps, TNS 0 | b16 place stage |
 | utilization at the floorplan | 54% | 53.98% | r08, 1ca344a |
 | core aspect ratio | about 2:1 | 199.6 x 103.7 um (1.92) | r08, 1ca344a |
-| cells, synthesized netlist | about 50,000 planned | 52,567 logic cells without buffers and ties (55,871 in all), crossing FIFO depth 8 | b13 |
-| cells, final layout | | 60,844 placed standard cells, 8,495.4 um2, 60.0% of the core with the macros | b13 |
-| SLVT share | at most 28% of cells | 1.03% (627 of 60,844 cells, the clock cells) | b13, make slvt-share |
-| clock insertion per fast domain, SS | 350 ps | func 279.0 and 301.4 ps, shift 302.7 and 316.7 ps (sys_clk, rx_clk) | b13, make clock-budget |
-| clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 50.4 ps | b13, make clock-budget |
-| clock pin slew at TT | 60 ps | 31.7 ps | b13 |
-| setup in every mode at SS | 0 ps | +36.1 ps (func, capture), +396.0 ps (shift) | b13 |
-| hold in every mode at FF and SS | 0 ps | +7.0 ps (worst: shift, FF) | b13 |
-| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 283.5 ps, worst capacitance 17.3 fF | b13 |
-| static IR drop per rail | 2% | 1.25% (7.9 mV) | b13 |
-| power on the workload | | 72.0 mW, of which 58.5 mW in the SRAMs (estimate) | b13 |
-| router markers, DRC, LVS | none | 1, 0, pass | b13 |
-| signal routing layers | M1 to M7 | M1 to M7 | b13, make layout-check |
-| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b13, make scan-shift |
-| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 200 captures at SS and at FF, 400 fast pulses per domain, 0 in shift, 0 bad | b13, make controller-sim-final |
-| hand-off views read back | | LEF and netlist in OpenROAD, nine Liberty and SDC pairs in OpenSTA, GDS in KLayout: views-check PASS | b13, make views-check |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (own bench alone 86.7% and 90.0%) | signoff mutants, b13 |
-| coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b13 |
+| cells, synthesized netlist | about 50,000 planned | 52,567 logic cells without buffers and ties (55,871 in all), crossing FIFO depth 8 | b16 |
+| cells, final layout | | 60,781 placed standard cells, 8,490.8 um2, 60.0% of the core with the macros | b16 |
+| SLVT share | at most 28% of cells | 1.03% (627 of 60,781 cells, the clock cells) | b16, make slvt-share |
+| clock insertion per fast domain, SS | 350 ps | func 279.8 and 288.5 ps, shift 301.6 and 298.4 ps (sys_clk, rx_clk) | b16, make clock-budget |
+| clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b16, make clock-budget |
+| clock pin slew at TT | 60 ps | 31.7 ps | b16 |
+| setup in every mode at SS | 0 ps | +36.3 ps (func, capture), +399.9 ps (shift) | b16 |
+| hold in every mode at FF and SS | 0 ps | +7.7 ps (worst: shift, SS) | b16 |
+| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.4 ps, worst capacitance 17.3 fF | b16 |
+| static IR drop per rail | 2% | 1.25% (7.9 mV) | b16 |
+| power on the workload | | 72.0 mW, of which 58.5 mW in the SRAMs (estimate) | b16 |
+| router markers, DRC, LVS | none | 0, 0, pass | b16 |
+| signal routing layers | M1 to M7 | M1 to M7 | b16, make layout-check |
+| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b16, make scan-shift |
+| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 200 captures at SS and at FF, 400 fast pulses per domain, 0 in shift, 0 bad | b16, make controller-sim-final |
+| hand-off views read back | | LEF and netlist in OpenROAD, nine Liberty and SDC pairs in OpenSTA, GDS in KLayout: views-check PASS | b16, make views-check |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (own bench alone 86.7% and 90.0%) | signoff mutants, b16 |
+| coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b16 |
 
 ## Closed and open
 
@@ -78,43 +69,42 @@ Closed, with the run that shows it:
 
 - The clock tree of each fast domain is built by script (flow/clock_build.tcl):
   controllers at the mean position of their registers, port and tck trunks
-  of BUFx16f repeaters with double width and spacing, leaf clusters of 16
-  registers within 25 um, one ICGx5 copy of each functional gate per cluster
-  of its registers, BUFx24 branches and SLVT clock cells. Insertion is
-  279.0 and 301.4 ps in func and 302.7 and 316.7 ps in shift against 350
-  ps, with skew of 44.7 and 50.4 ps (b13). The budget per part is in the
-  specification, section Clocking and modes.
+  of BUFx16f repeaters, leaf clusters of 16 registers within 25 um, one ICGx5
+  copy of each functional gate per cluster of its registers, BUFx24 branches
+  and SLVT clock cells. Every clock net is routed at its layer's own width
+  with double spacing. Insertion is 279.8 and 288.5 ps in func and 301.6 and
+  298.4 ps in shift against 350 ps, with skew of 44.7 and 39.4 ps (b16). The
+  budget per part is in the specification, section Clocking and modes.
 - Setup, hold, slew and capacitance close before detailed routing, on global
   routes with 20% more wire capacitance and with margins set from a
-  comparison of estimates with extraction on b08c. On b12 the route stage
-  ended at +19.0 ps, the ECO's three rounds touched 391, 14 and 20 nets and
+  comparison of estimates with extraction on b08c. On b16 the route stage
+  ended at +19.0 ps, the ECO's three rounds touched 265, 12 and 20 nets and
   routed only those, and sign-off found no slack or electrical miss.
 - The ECO is incremental. The full route is out of the Makefile. DRT-1231
   came once on b10 on an unchanged pin whose net kept its wires, and the
   record names what was and wasn't its cause.
+- The spacing marker beside a tck trunk of b12 and b13: the trunks had double
+  width, which the LEF's width table does not list and beside which its
+  spacing table asks 72 nm, and the router's wires came to 60 nm of them.
+  Trunks at double width with 72 nm of rule spacing from the tree stage on
+  left eight such markers (b15). At their layer's own width, the trunks leave
+  none (b14, b16), and detailed routing ends in five iterations instead of
+  some twenty.
 - Five of the six mutants that survived the design's bench are caught by
   the extra runs capture, stale and adjacent. Only the APB mutant survives
   (below).
 - The hand-off views are built by `make views` and read back by `make
-  views-check` on b13. The test-mode simulations run on the routed netlist:
+  views-check` on b16. The test-mode simulations run on the routed netlist:
   controller-sim-final with SDF at SS and FF, scan-shift and four-state.
 - The documents: the integration notes, the specification with the
   floorplan and clocking as built, and the review table with what has run.
 
 Open:
 
-- One routing marker on b13 (signoff/pending). The ECO's router keeps a
-  repair wire 60 nm from a 48 nm trunk wire on M4, where the LEF asks 72 nm,
-  and reports no marker of its own. Raising the trunk rule's spacing in the
-  ECO session did not change the route (b12 and b13 alike). Trunks of single
-  width and double spacing, as the branches have since bc34363, would take
-  the wide-metal rule out of the way, at some cost in trunk resistance.
-- Placed setup is +15.4 ps (sys_clk) and +20.2 ps (rx_clk) against the aim
-  of +30 ps. The tree and route still ended at +36.1 ps.
-- The tree stage still writes the trunk rule with 48 and 64 nm of spacing
-  and relies on the ECO to raise it.
-- Release 1.0 has not been made: it needs a sign-off run with nothing
-  pending, from an empty build folder at the release commit.
+- Placed setup is +15.4 ps (sys_clk) and +20.2 ps (rx_clk) against the
+  aim of +30 ps. The tree and route still ended at +36.3 ps at sign-off.
+- The rx_clk tck trunk takes 110.1 ps in shift against its part of 110 ps
+  in the budget per part; the shift total, 298.4 ps, stays within 350.
 
 ## Known weaknesses
 
@@ -169,23 +159,30 @@ Seen in runs and in review of the bench:
 - The flow's own clock skew and insertion figures come from OpenSTA with the
   scan pins free in func, since a clock gate held open by case analysis passes
   no edge there. Sign-off times that mode with the pins held.
+- The router's own check does not hold its wires to the LEF's wide-metal
+  spacing beside clock wires of double width, in detailed routing (b15) or in
+  the ECO (b12, b13), while sign-off finds the markers. Every clock net is
+  therefore routed at its layer's own width.
 - The ECO's router can stop on DRT-1231 at an unchanged pin whose net kept
   its wires (once on b10, at a scan input). The ECO then removes that net's
   wires and routes again, at most three times.
 - The port-only SDCs of the hand-off count port budgets from the clock edge
-  at the port, so around the timing model they read negative slack (b12:
-  -154.8 ps setup and -140.6 ps hold in func at SS). The integration notes
-  say how the top takes the budgets. The -5.2 ns setup that the shift SDC
-  reads around the model was not analysed.
+  at the port, so around the timing model they read negative slack (b16:
+  -153.9 ps setup and -144.6 ps hold in func at SS). The integration notes
+  say how the top takes the budgets. The -5.25 ns setup that the shift SDC
+  reads around the model at SS was not analysed.
 
 ## Release
 
-Release 1.0 has not been made. The hand-off views, their read-back and the
-test-mode runs on the final netlist are in place (runs/backend_fifth_pass.rst,
-runs/release_checks.rst), and the documents are written. The release run,
-`make signoff` from an empty build folder at the release commit with nothing
-pending and then `signoff run signoff/uba.toml --release`, waits for the
-routing marker above.
+Release 1.0 is commit 93f9161. Its release run is b16 (above), and the
+figures of this README are that run's. The two commits after it add the
+runs' records and documents, and change scripts/clock_budget.tcl only so that
+its breakdown names the root buffer as a part of its own; the breakdown per
+part in the specification was printed by that script on b16's database, and
+its totals, skew and verdicts equal those of the release run. Chip integration takes the
+views that `make views` writes to build/uba/views, as the integration notes
+list them. The records are runs/backend_sixth_pass.rst and
+runs/release_checks.rst.
 
 ## Use
 
