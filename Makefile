@@ -253,6 +253,7 @@ ci-flow: $(BUILD_DIR)/4_1_global.odb
 include flow/ci.mk
 include tests/tests.mk
 include flow/signoff.mk
+include flow/eco1.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
