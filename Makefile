@@ -1,32 +1,4 @@
-DESIGN := uba
-NUM_THREADS ?= 8
-BUILD_DIR ?= build/$(DESIGN)
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SDC_FILE ?= constraints/$(DESIGN)_func.sdc
-
-ifneq ($(wildcard design.json),)
-FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-DESIGN_JSON := design.json
-else
-FILES ?= $(wildcard rtl/*.sv)
-endif
-
-export DESIGN NUM_THREADS BUILD_DIR PLATFORM_DIR SDC_FILE FILES
-
-OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
-
-# Each stage runs again when the content of one of its inputs changes: the hash file is
-# rewritten only then, and the stage's checkpoint depends on it
-define update_hash
-	@mkdir -p $(BUILD_DIR)
-	@{ sha256sum $(1); echo "$(NUM_THREADS) $(FILES) $(2)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
-endef
-
-define run_stage
-	@echo "$(1): $(2)"
-	@$(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -n 30 $(BUILD_DIR)/$(1).log; exit 1; }
-endef
+include flow/common.mk
 
 .PHONY: synth floorplan pdn global-place place scan cts test-hold route eco finish cts-trial clock-budget layout-check ci-flow clean FORCE
 
@@ -167,37 +139,6 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.hash
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.gds ;
 
-# HAND-OFF VIEWS
-# One session a view, each from the final layout
-VIEW_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := SS TT FF
-VIEW_MODES := func shift capture
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef .lef _pins.tsv $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc) $(VIEW_MODES:%=_%_flat.sdc))
-VIEW_SETUP := flow/views.tcl flow/kit.tcl flow/clock_cells.tcl $(BUILD_DIR)/6_final.gds
-
-.PHONY: views
-views: $(VIEWS)
-	@ls -l $(VIEWS)
-
-$(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef: $(VIEW_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(VIEW_DIR)
-	cp $(BUILD_DIR)/6_final.$* $@
-
-$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_SETUP)
-	$(call run_stage,view_lef,env VIEW=lef $(OPENROAD) flow/views.tcl)
-
-$(VIEW_DIR)/$(DESIGN)_pins.tsv: $(VIEW_SETUP)
-	$(call run_stage,view_pins,env VIEW=pins $(OPENROAD) flow/views.tcl)
-
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SETUP) $(SDC_FILES)
-	$(call run_stage,view_lib_$*,env VIEW=lib VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
-
-$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_SETUP) constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_clocks.sdc
-	$(call run_stage,view_sdc_$*,env VIEW=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl)
-
-# The block's own SDC of each mode, with leaf pins, for its netlist and SPEF
-$(VIEW_DIR)/$(DESIGN)_%_flat.sdc: $(VIEW_DIR)/$(DESIGN)_%.sdc ;
-
 # TRIAL CLOCK TREE
 cts-trial: $(BUILD_DIR)/5_cts_trial.odb $(BUILD_DIR)/5_cts_trial.png
 
@@ -207,25 +148,6 @@ $(BUILD_DIR)/cts_trial.hash: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/5_cts_trial.odb: $(BUILD_DIR)/cts_trial.hash
 	$(call run_stage,cts_trial,$(OPENROAD) flow/cts_trial.tcl)
 	@tail -n 2 $(BUILD_DIR)/cts_trial.rpt
-
-# Insertion delay and skew of the fast domains in every mode, at SS, on the final
-# layout with its parasitics once it exists, else on the tree stage's estimate
-CLOCK_BUDGET_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.odb) $(BUILD_DIR)/5_cts.odb)
-CLOCK_BUDGET_SPEF ?= $(if $(findstring 6_final,$(CLOCK_BUDGET_ODB)),$(BUILD_DIR)/6_final.spef)
-
-clock-budget: $(CLOCK_BUDGET_ODB)
-	@CLOCK_BUDGET_ODB=$(CLOCK_BUDGET_ODB) $(if $(CLOCK_BUDGET_SPEF),CLOCK_BUDGET_SPEF=$(CLOCK_BUDGET_SPEF)) \
-	    $(OPENROAD) scripts/clock_budget.tcl > $(BUILD_DIR)/clock_budget.log 2>&1; \
-	    status=$$?; grep -E '^(domain|sys_clk|rx_clk|stage|clock budget)' $(BUILD_DIR)/clock_budget.log; \
-	    test $$status -eq 0 || { echo "log: $(BUILD_DIR)/clock_budget.log"; exit 1; }
-
-# Outline, macros, pins, scan chains and routing layers of the final layout, with every
-# signal wire and via of its DEF on M1 to M7
-layout-check: $(BUILD_DIR)/6_final.gds
-	@PLACED_ODB=$(BUILD_DIR)/6_final.odb FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb ROUTED_DEF=$(BUILD_DIR)/6_final.def \
-	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/layout_check.log 2>&1; \
-	    status=$$?; grep -E '^(MISS|die_um|aspect|floorplan_util|placed_util|signal_layers|routed|floorplan check)' $(BUILD_DIR)/layout_check.log; \
-	    test $$status -eq 0 || { echo "log: $(BUILD_DIR)/layout_check.log"; exit 1; }
 
 # PICTURES
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl flow/picture.py flow/picture.lyp
@@ -250,8 +172,9 @@ $(BUILD_DIR)/%_clock.png: $(BUILD_DIR)/%.odb flow/picture.tcl flow/picture.py fl
 ci-flow: $(BUILD_DIR)/4_1_global.odb
 	@echo "ci-flow: passed"
 
+include flow/views.mk
+include flow/checks.mk
 include flow/ci.mk
-include tests/tests.mk
 include flow/signoff.mk
 include flow/eco1.mk
 

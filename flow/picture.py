@@ -17,6 +17,7 @@ layers = {
     "trunk": 12,
     "controller": 13,
     "wire": 14,
+    "eco": 15,
 }
 
 layout = pya.Layout()
@@ -37,6 +38,9 @@ with open(boxes) as lines:
         # Clock cells are a few sites wide, so they are drawn at 1.6 um at least
         if kind in ("trunk", "clock", "gate", "controller"):
             box = box.enlarged(max(0.0, 0.8 - box.width() / 2), max(0.0, 0.8 - box.height() / 2))
+        # An ECO's cells are drawn at 2.4 um, so that each one shows at this scale
+        if kind == "eco":
+            box = box.enlarged(max(0.0, 1.2 - box.width() / 2), max(0.0, 1.2 - box.height() / 2))
         if kind == "die":
             die = box
         top.shapes(indexes[kind]).insert(box)
@@ -48,6 +52,8 @@ y = die.bottom - 0.06 * die.height()
 swatch = 0.02 * die.height()
 clock_picture = any(not top.shapes(indexes[kind]).is_empty() for kind in ["trunk", "gate", "controller"])
 legend = ["sink", "controller", "trunk", "clock", "gate"] if clock_picture else ["logic", "register", "buffer", "clock", "macro"]
+if not top.shapes(indexes["eco"]).is_empty():
+    legend = ["logic", "register", "buffer", "macro", "eco"]
 for kind in legend:
     top.shapes(indexes[kind]).insert(pya.DBox(x, y - swatch, x + 2 * swatch, y + swatch))
     top.shapes(indexes["legend"]).insert(pya.DText(kind, x + 3 * swatch, y - swatch))

@@ -111,4 +111,20 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
     puts $channel [box_line blockage [$blockage getBBox]]
 }
+
+# With PICTURE_ECO set, the cells that its list names are drawn over the rest
+if {[info exists ::env(PICTURE_ECO)]} {
+    set list [open $::env(PICTURE_ECO)]
+    foreach line [split [read $list] \n] {
+        if {$line eq "" || [string match "#*" $line] || [string match "cell\t*" $line]} {
+            continue
+        }
+        set inst [$block findInst [lindex [split $line \t] 0]]
+        if {$inst eq "NULL"} {
+            error "picture: [lindex [split $line \t] 0] is not in the layout"
+        }
+        puts $channel [box_line eco [$inst getBBox]]
+    }
+    close $list
+}
 close $channel
