@@ -637,3 +637,61 @@ Resets
 No port accepts a transfer while the logic behind it is in reset: grant_tready,
 report_tvalid and payload_tvalid are low during sys_rst_n, and the APB rules
 above apply to the rx and sys registers.
+
+DOMAIN_STATUS after apb_rst_n
+-----------------------------
+
+Bits 0 and 1 follow the domain resets, and apb_rst_n does not touch them. Bits
+2 and 3 compare the request toggle of the sys and rx domain with its
+synchronized acknowledge. apb_rst_n leaves the toggle of a domain out of reset
+alone, so a request in flight completes and its acknowledge is discarded. For a
+domain that DOMAIN_STATUS shows in reset, apb_rst_n clears the toggle, and the
+acknowledge follows one round trip later.
+
+Below, edges are rising pclk edges counted from the first one at which
+apb_rst_n is sampled low (edge 1), and an access is taken at the edge that
+samples its setup phase. apb_rst_n acts from edge 3. If it is sampled low at N
+edges, the first access after it can be taken at edge N + 3 at the earliest. The
+table gives bit 2 at the first access when the sys domain stays in or out of
+reset from edge 1 to that access. Bit 3 follows the same rules for the rx
+domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sys domain
+     - access at edge 4 (N = 1)
+     - access at edge 5 (N of 1 or 2)
+     - access at edge 6 or later
+   * - out of reset
+     - 1 if a sys request was accepted at edge 2, else 0
+     - 0
+     - 0
+   * - in reset
+     - P
+     - P
+     - 0
+
+P is 1 when an odd number of sys requests was accepted since the toggle was
+last cleared, which is the last edge at which apb_rst_n acted while bit 0 read
+1, and 0 otherwise. At power-up the toggle is known only once apb_rst_n has
+acted while the domain was in reset. Every transfer to a sys register that does not end at once
+with apb_slverr is an accepted request. A request can be accepted at edge 2 only
+when its setup phase starts after apb_rst_n has fallen. A pulse sampled at three
+or more edges therefore leaves bits 2 and 3 at 0 for the first access.
+
+These edge counts hold because a toggle change reaches the acknowledge within
+four cycles of the domain clock, which is 3.9 ns for sys_clk and 5.1 ns for
+rx_clk against the 10 ns pclk period, and the acknowledge takes two more pclk
+edges to reach DOMAIN_STATUS. A domain that enters reset while apb_rst_n is
+active has its toggle cleared at the first edge at which apb_rst_n acts while
+bit 0 or 1 reads 1, and its bit reads P at the next two edges. Two cases keep a
+bit at 1 longer, as they would without apb_rst_n:
+
+- a STATE_COMMAND accepted before apb_rst_n keeps bit 2 at 1 until the command
+  has finished,
+- a stopped rx_clk holds the rx acknowledge, so bit 3 reads 1 from the time
+  the toggle differs from it until rx_clk runs again.
+
+While bit 2 or 3 reads 1, a transfer to that domain ends at once with
+apb_slverr. Software that needs both bits at 0 can poll DOMAIN_STATUS.

@@ -1189,31 +1189,123 @@ def adjacent():
 # SHORT APB RESET
 def apb_pulse():
     scenario = Scenario("apb_pulse")
-    read = scenario.read
 
-    # sys domain up, with a write to KP cut short
-    scenario.write(KP, 0x1111)
+    # Requests sent to each domain since apb_rst_n last cleared its toggle, which it does whenever it
+    # acts while the domain is in reset. Both toggles start cleared, since the bench releases
+    # apb_rst_n while both domains are in reset.
+    sent = {SYS_RESET: 0, RX_RESET: 0}
+    down = {SYS_RESET: False, RX_RESET: False}
+    parities = set()
+
+    def domain_of(address):
+        return RX_RESET if address < 0x200 else SYS_RESET
+
+    def read(address, expected=0, mode=0):
+        scenario.read(address, expected, mode)
+        if address >= 0x100 and not mode & ERROR:
+            sent[domain_of(address)] += 1
+
+    def write(address, value):
+        scenario.write(address, value)
+        sent[domain_of(address)] += 1
+
+    def hold(domain, level):
+        scenario.action(HOLD_RESET, domain, level)
+        down[domain] = bool(level)
+        status = down[SYS_RESET] | down[RX_RESET] << 1
+        if level:
+            scenario.read(DOMAIN_STATUS, status, UNCHECKED)
+            scenario.read(DOMAIN_STATUS, status)
+        else:
+            if domain == SYS_RESET:
+                scenario.model.config.reset_sys()
+            else:
+                scenario.model.config.reset_rx()
+            scenario.read(DOMAIN_STATUS, status, RETRY)
+
+    # Counting rising pclk edges from the first one at which apb_rst_n is low, the reset acts from
+    # edge 3 and the first access is taken at edge 3 + low_edges + wait. A domain in reset shows its
+    # cleared toggle against the old acknowledge at edges 4 and 5, and a domain out of reset shows a
+    # request sent at edge 2 (late) at edge 4 only.
+    def pulse(target, value, previous, late=False, wait=0, low_edges=1):
+        assert not (late and low_edges != 1)
+        edge = 3 + low_edges + wait
+        outstanding = 0
+        for domain in (SYS_RESET, RX_RESET):
+            if down[domain]:
+                if edge <= 5:
+                    outstanding |= (sent[domain] & 1) << (2 + domain)
+                parities.add((domain, sent[domain] & 1, edge))
+                sent[domain] = 0
+        if not down[target]:
+            sent[target] += 2   # the cut write and the bench's read back
+            if late and edge == 4:
+                outstanding |= 1 << (2 + target)
+        setting = (down[SYS_RESET] | down[RX_RESET] << 1 | outstanding | target << 4 | late << 5
+                   | wait << 6 | (low_edges - 1) << 8)
+        scenario.action(APB_PULSE, setting, value, previous)
+
+    # both domains up, with a write cut short and one sent as apb_rst_n falls
+    write(KP, 0x1111)
     read(KI, 0)
-    scenario.action(APB_PULSE, 0, 0x2222, 0x1111)
-    scenario.write(KP, 0x3333)
+    pulse(SYS_RESET, 0x2222, 0x1111)
+    write(KP, 0x3333)
     read(KP, 0x3333)
     scenario.drain(200)
     read(KP, 0x3333)
+    pulse(SYS_RESET, 0x2424, 0x3333, late=True)
+    read(KP, 0x2424)
+    pulse(SYS_RESET, 0x2525, 0x2424, late=True, wait=1)
+    read(KP, 0x2525)
+    write(TOLERANCE, 0x11)
+    pulse(RX_RESET, 0x22, 0x11)
+    pulse(RX_RESET, 0x33, 0x22, late=True)
+    read(TOLERANCE, 0x33)
+    pulse(RX_RESET, 0x34, 0x33, late=True, wait=1)
+    read(TOLERANCE, 0x34)
 
-    # sys domain in reset, met once after an odd and once after an even number of requests
-    for value in (0x4444, 0x5555):
-        scenario.action(HOLD_RESET, SYS_RESET, 1)
-        read(DOMAIN_STATUS, 0x1, UNCHECKED)
-        read(DOMAIN_STATUS, 0x1)
-        scenario.action(APB_PULSE, 1, value, 0)
+    # Each domain in reset, met at edges 4, 5 and 6, with a pulse of one or two edges. A read is
+    # added where needed so that each timing is met after an even and after an odd count.
+    timings = [(0, 1), (0, 1), (1, 1), (1, 1), (0, 2), (0, 2), (2, 1), (2, 1)]
+    for number, (wait, low_edges) in enumerate(timings):
+        value = 0x4000 + number
+        if sent[SYS_RESET] % 2 != number % 2:
+            read(KI, 0)
+        hold(SYS_RESET, 1)
+        pulse(SYS_RESET, value, 0, wait=wait, low_edges=low_edges)
         read(WINDOW, 0, ERROR | FIRST_CYCLE)
-        scenario.action(HOLD_RESET, SYS_RESET, 0)
-        scenario.model.config.reset_sys()
-        read(DOMAIN_STATUS, 0, RETRY)
+        hold(SYS_RESET, 0)
         read(WINDOW, 8)
         read(KP, 0)
-        scenario.write(KP, value)
+        write(KP, value)
         read(KP, value)
+
+    for number, (wait, low_edges) in enumerate(timings):
+        value = 0x40 + number
+        if sent[RX_RESET] % 2 != number % 2:
+            read(RX_CONTROL, 0)
+        hold(RX_RESET, 1)
+        pulse(RX_RESET, value, 0, wait=wait, low_edges=low_edges)
+        read(TOLERANCE, 0, ERROR | FIRST_CYCLE)
+        hold(RX_RESET, 0)
+        read(TOLERANCE, 0)
+        write(TOLERANCE, value)
+        read(TOLERANCE, value)
+
+    # both domains in reset
+    read(KI, 0)
+    for late in (False, True):
+        hold(SYS_RESET, 1)
+        hold(RX_RESET, 1)
+        pulse(SYS_RESET, 0x6666, 0, late)
+        hold(RX_RESET, 0)
+        hold(SYS_RESET, 0)
+        read(KP, 0)
+        read(TOLERANCE, 0)
+
+    for domain in (SYS_RESET, RX_RESET):
+        for edge in (4, 5, 6):
+            assert {(domain, 0, edge), (domain, 1, edge)} <= parities, (domain, edge)
     return scenario
 
 

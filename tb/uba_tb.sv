@@ -1114,41 +1114,84 @@ module uba_tb;
     endtask
 
     // SHORT APB RESET
-    // apb_rst_n falls during an access to KP and is low for one pclk period, less than the round trip
-    // of a request, so it acts for a single cycle two cycles later
-    task automatic apb_pulse(input logic [1:0] domains, input logic [31:0] value, input logic [31:0] previous);
+    // apb_rst_n is low at one or two rising pclk edges and acts from the second edge after the first
+    // of them. The first access is taken at the edge after it has acted, or later by wait_cycles,
+    // so that a toggle cleared by the reset may not have come back yet. In the late form the cut
+    // write is taken between the first low edge and the reset acting.
+    task automatic apb_pulse(input logic [8:0] setting, input logic [31:0] value, input logic [31:0] previous);
+        logic [1:0]  domains;
+        logic [1:0]  outstanding;   // bits 3:2 expected at the first access
+        logic        to_rx;
+        logic        late;
+        int          wait_cycles;
+        int          low_edges;
+        logic [11:0] address;
         logic [31:0] rdata;
-        logic error;
-        int cycles;
-        int tries;
+        logic        error;
+        int          cycles;
+        int          tries;
 
+        domains = setting[1:0];
+        outstanding = setting[3:2];
+        to_rx = setting[4];
+        late = setting[5];
+        wait_cycles = int'(setting[7:6]);
+        low_edges = setting[8] ? 2 : 1;
+        address = to_rx ? TOLERANCE : KP;
+
+        // write cut by the reset
         apb_fall();
+        if (late) begin
+            #(1.0);
+            apb_rst_n = 1'b0;
+            apb_fall();
+        end
         apb_sel = 1'b1;
         apb_enable = 1'b0;
         apb_write = 1'b1;
-        apb_addr = KP;
+        apb_addr = address;
         apb_wdata = value;
+        if (late) begin
+            #(1.0);
+            apb_rst_n = 1'b1;
+        end
         apb_fall();
         apb_enable = 1'b1;
-        #(1.0);
-        apb_rst_n = 1'b0;
-        #(2.0 * PCLK_HALF);
-        apb_rst_n = 1'b1;
-        apb_sel = 1'b0;
-        apb_enable = 1'b0;
-        apb_write = 1'b0;
-        apb_fall();
+        if (!late) begin
+            #(1.0);
+            apb_rst_n = 1'b0;
+            #(2.0 * PCLK_HALF * low_edges);
+            apb_rst_n = 1'b1;
+            apb_sel = 1'b0;
+            apb_enable = 1'b0;
+            apb_write = 1'b0;
+            apb_fall();
+        end
         if (apb_ready) begin
             fail("apb_ready high in the cycle in which apb_rst_n acts");
         end
-
-        // first access after the reset
-        apb_transfer(1'b0, ID, 32'h0, rdata, error, cycles);
-        if (error || rdata != 32'h55424101 || cycles != 1) begin
-            fail($sformatf("first ID read after a short apb_rst_n gives 0x%08h in %0d cycles", rdata, cycles));
+        repeat (wait_cycles) begin
+            apb_fall();
+            apb_sel = 1'b0;
+            apb_enable = 1'b0;
+            apb_write = 1'b0;
         end
 
-        // domain states at once, requests outstanding only until their acknowledge returns
+        // first access after the reset
+        apb_transfer(1'b0, DOMAIN_STATUS, 32'h0, rdata, error, cycles);
+        if (error || cycles != 1 || rdata[1:0] != domains || rdata[31:4] != 28'd0) begin
+            fail($sformatf("first DOMAIN_STATUS read after a short apb_rst_n gives 0x%08h in %0d cycles", rdata, cycles));
+        end
+        if (rdata[3:2] != outstanding) begin
+            fail($sformatf("DOMAIN_STATUS bits 3:2 read %b at the first access after a short apb_rst_n, expected %b",
+                           rdata[3:2], outstanding));
+        end
+        apb_transfer(1'b0, ID, 32'h0, rdata, error, cycles);
+        if (error || rdata != 32'h55424101 || cycles != 1) begin
+            fail($sformatf("ID read after a short apb_rst_n gives 0x%08h in %0d cycles", rdata, cycles));
+        end
+
+        // requests settle within a few accesses
         tries = 0;
         forever begin
             apb_transfer(1'b0, DOMAIN_STATUS, 32'h0, rdata, error, cycles);
@@ -1164,11 +1207,11 @@ module uba_tb;
             end
         end
 
-        // the interrupted write takes effect once or not at all
-        if (domains[0] == 1'b0) begin
-            apb_access(1'b0, KP, 32'h0, 32'h0, MODE_UNCHECKED, rdata);
+        // the cut write takes effect once or not at all
+        if (domains[to_rx] == 1'b0) begin
+            apb_access(1'b0, address, 32'h0, 32'h0, MODE_UNCHECKED, rdata);
             if (rdata != value && rdata != previous) begin
-                fail($sformatf("KP reads 0x%08h after a write cut by apb_rst_n", rdata));
+                fail($sformatf("register 0x%03h reads 0x%08h after a write cut by apb_rst_n", address, rdata));
             end
         end
     endtask
@@ -1276,7 +1319,7 @@ module uba_tb;
                         fail($sformatf("counts of ONU %0d are 0x%04h, expected 0x%04h", a, word[63:48], c[63:48]));
                     end
                 end
-                OP_APB_PULSE: apb_pulse(a[1:0], b, c[31:0]);
+                OP_APB_PULSE: apb_pulse(a[8:0], b, c[31:0]);
                 OP_ADJACENT_DRIFT: adjacent_drift();
                 default: fail($sformatf("unknown action %0d", op));
             endcase
