@@ -641,12 +641,12 @@ above apply to the rx and sys registers.
 DOMAIN_STATUS after apb_rst_n
 -----------------------------
 
-Bits 0 and 1 follow the domain resets, and apb_rst_n does not touch them. Bits
-2 and 3 compare the request toggle of the sys and rx domain with its
-synchronized acknowledge. apb_rst_n leaves the toggle of a domain out of reset
-alone, so a request in flight completes and its acknowledge is discarded. For a
-domain that DOMAIN_STATUS shows in reset, apb_rst_n clears the toggle, and the
-acknowledge follows one round trip later.
+Bits 0 and 1 follow the domain resets, and apb_rst_n does not touch them. Bit 2
+compares the request toggle of the sys domain with its synchronized
+acknowledge, and bit 3 does the same for the rx domain. apb_rst_n leaves the
+toggle of a domain out of reset alone, so a request in flight completes and its
+acknowledge is discarded. For a domain that DOMAIN_STATUS shows in reset,
+apb_rst_n clears the toggle, and the acknowledge follows one round trip later.
 
 Below, edges are rising pclk edges counted from the first one at which
 apb_rst_n is sampled low (edge 1), and an access is taken at the edge that
@@ -673,12 +673,12 @@ domain.
      - 0
 
 P is 1 when an odd number of sys requests was accepted since the toggle was
-last cleared, which is the last edge at which apb_rst_n acted while bit 0 read
-1, and 0 otherwise. At power-up the toggle is known only once apb_rst_n has
-acted while the domain was in reset. Every transfer to a sys register that does not end at once
-with apb_slverr is an accepted request. A request can be accepted at edge 2 only
-when its setup phase starts after apb_rst_n has fallen. A pulse sampled at three
-or more edges therefore leaves bits 2 and 3 at 0 for the first access.
+last cleared, and 0 otherwise. The toggle is cleared at every edge at which
+apb_rst_n acts while bit 0 reads 1, and at power-up it is known only after the
+first such edge. Every transfer to a sys register that does not end at once
+with apb_slverr is an accepted request. A request can be accepted at edge 2
+only when its setup phase starts after apb_rst_n has fallen. A pulse sampled at
+three or more edges therefore leaves bits 2 and 3 at 0 for the first access.
 
 These edge counts hold because a toggle change reaches the acknowledge within
 four cycles of the domain clock, which is 3.9 ns for sys_clk and 5.1 ns for
@@ -689,7 +689,7 @@ bit 0 or 1 reads 1, and its bit reads P at the next two edges. Two cases keep a
 bit at 1 longer, as they would without apb_rst_n:
 
 - a STATE_COMMAND accepted before apb_rst_n keeps bit 2 at 1 until the command
-  has finished,
+  has finished or the sys domain enters reset,
 - a stopped rx_clk holds the rx acknowledge, so bit 3 reads 1 from the time
   the toggle differs from it until rx_clk runs again.
 

@@ -90,9 +90,8 @@ Closed, with the run that shows it:
   left eight such markers (b15). At their layer's own width, the trunks leave
   none (b14, b16), and detailed routing ends in five iterations instead of
   some twenty.
-- Five of the six mutants that survived the design's bench are caught by
-  the extra runs capture, stale and adjacent. Only the APB mutant survives
-  (below).
+- The six mutants that survived the design's bench are caught by the extra
+  runs capture, stale, adjacent and apb_pulse (below).
 - The hand-off views are built by `make views` and read back by `make
   views-check` on b16. The test-mode simulations run on the routed netlist:
   controller-sim-final with SDF at SS and FF, scan-shift and four-state.
@@ -110,8 +109,9 @@ Open:
 
 Seen in runs and in review of the bench:
 
-- One mutant survives the bench and its extra runs, the APB one below
-  (signoff mutants: 30 of 30 and 19 of 20). The capture run enters scan mode
+- The extra runs catch every mutant that the design's own bench leaves
+  (signoff mutants: 30 of 30 and 20 of 20 with the apb_pulse check below).
+  They do not count at a release. The capture run enters scan mode
   and counts the pulses of both clock controllers, which catches the stuck
   select flop and the stuck trigger synchronizer. The stale run stops rx_clk
   over two grants, so that the second expires in the word whose hit matches
@@ -143,13 +143,18 @@ Seen in runs and in review of the bench:
   20, up from 28 of 30 and 19 of 20 (CI's sign-off step at commit 39927d1).
   The design's own bench alone, which binds at a release, catches 86.7% and
   90.0%.
-- The APB survivor stops the request toggle from being cleared during an
+- The APB mutant stops the request toggle from being cleared during an
   apb_rst_n while the sys domain is in reset. At the ports it only changes
   DOMAIN_STATUS bit 2, which reads 1 for the two pclk cycles of the toggle's
-  round trip when the first access after a pulse shorter than that reads it.
-  The interface gives no value for that bit while the handshake settles, so
-  the apb_pulse run checks the rest of a short pulse and passes with or without
-  the mutant.
+  round trip when the first access after a short pulse reads it and an odd
+  number of sys requests came before. The interface note gives the value of
+  bits 2 and 3 at the first access after apb_rst_n (section DOMAIN_STATUS
+  after apb_rst_n). The apb_pulse run reads DOMAIN_STATUS first after each
+  pulse and compares both bits with that rule, for each reset state of the two
+  domains, at edges 4, 5 and 6 and after even and odd request counts. This
+  catches the mutant (`signoff run signoff/uba.toml --only
+  lock,design,bench,coverage,mutants` at commit ddbdc93: 30 of 30 and 20 of
+  20, up from 19 of 20).
 - At most one grant expires per word, so after an epoch entry that leaves
   several queued grants behind the time base a hit can be reported unsolicited
   while they drain (stated in the interface).
