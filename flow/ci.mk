@@ -2,9 +2,9 @@
 CI_PLACED_ODB ?= $(BUILD_DIR)/4_1_global.odb
 CI_FLOORPLAN_ODB ?= $(BUILD_DIR)/2_floorplan.odb
 CI_LOG_DIR ?= $(BUILD_DIR)/ci_logs
-CI_STEPS = ci-signoff ci-tests ci-flow ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-eco1 ci-tests ci-flow ci-early ci-floorplan
 
-.PHONY: ci ci-signoff ci-tests ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-eco1 ci-tests ci-early ci-floorplan
 
 ci:
 	@mkdir -p $(CI_LOG_DIR); \
@@ -28,6 +28,11 @@ ci:
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
+
+# The ECO's patched sources, with the planted fault in its new logic
+ci-eco1: eco1-source
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults \
+	    --out $(BUILD_DIR)/signoff_ci_eco1
 
 ci-tests: four-state controller-sim
 
