@@ -16,3 +16,10 @@ $(ECO1_DIR)/source.hash: FORCE
 
 $(ECO1_SOURCE)/design.json: $(ECO1_DIR)/source.hash
 	python3 flow/eco_source.py eco/queue_level $(ECO1_SOURCE)
+
+# The ECO's case files come from its own patched model. cases.patch is remade from them,
+# and make eco1-source then applies it as it stands.
+.PHONY: eco1-cases
+
+eco1-cases: $(ECO1_SOURCE)/design.json
+	python3 flow/eco_cases.py $(ECO1_SOURCE) eco/queue_level/cases.patch
