@@ -559,12 +559,48 @@ ignore writes.
      - RO
      - 0
      - 16 bits, wrapping
+   * - 0x244
+     - QUEUE_LEVEL
+     - sys
+     - RO
+     - 0
+     - bits 6:0 grant queue level, bits 22:16 report queue level (release 1.1)
    * - 0x300 to 0x3FC
      - PHASE_TABLE
      - sys
      - RW
      - 0
      - bits 5:0, correction for phase code (address - 0x300) / 4
+
+Queue levels
+------------
+
+QUEUE_LEVEL gives software the fill of the grant queue and of the report
+queue. The register is present from release 1.1. In release 1.0 its address
+is unmapped, so a read ends with apb_slverr.
+
+- The grant level (bits 6:0) counts grants (kind 01) that have been accepted on
+  the grant stream and have not yet left the queue by matching a burst or by
+  expiring. Epoch entries and entries of kind 00 and 11 are not counted. The
+  level is 64 while grant_tready is low for a full queue. Grants that wait on
+  the stream at that time are not counted.
+- The report level (bits 22:16) counts the reports stored in the report queue,
+  0 to 64. The report in the output register (on report_tdata) is not counted.
+  A single report waiting at a low report_tready therefore reads 0, and a full
+  queue reads 64 with 65 reports held. A report that goes straight to the
+  output register is never counted.
+
+Both levels are sampled together in the sys_clk cycle that serves the read,
+after the request has crossed from pclk. A grant or report is counted from the
+cycle after it enters its queue, and is no longer counted from the cycle after
+it leaves. The crossing takes a few cycles of both clocks, so on a busy stream
+software can't know which cycle it sees, but both fields always describe the
+same cycle. A write to QUEUE_LEVEL is ignored and ends without error, as for
+the other read-only registers.
+
+sys_rst_n empties both queues. grant_tready stays low during the 128 cycles
+that clear the state banks after the release, so a read that reaches the sys
+domain in that time returns 0 even when grants wait on the stream.
 
 APB transfers
 -------------
@@ -618,6 +654,8 @@ Where requests meet
      - the time base is loaded at once and queued grants are compared with it
    * - reports of different types in one cycle
      - each is queued, order between types free
+   * - QUEUE_LEVEL read in the cycle in which a grant or report enters or leaves its queue
+     - the read returns the level before that change
 
 Resets
 ------
