@@ -53,7 +53,7 @@
          read(address, 0, ERROR | FIRST_CYCLE)
          scenario.write(address, 0x12345678, ERROR | FIRST_CYCLE)
  
-@@ -1217,8 +1233,140 @@
+@@ -1217,8 +1233,160 @@
      return scenario
  
  
@@ -171,12 +171,31 @@
 +    scenario.read_level()
 +    scenario.counters()
 +
-+    # sys_rst_n with grants waiting at the port. The time base stays stopped, so they stay queued.
++    # Both queues hold entries when sys_rst_n falls. Stale grants go first, because only the
++    # head grant can expire.
++    scenario.ready(0, LOW)
++    model.report_hold = 0
++    segment = scenario.segment()
++    stale = scenario.clock - 3000
++    for index in range(3):
++        segment.grant(125, 0, stale + 12 * index)
++    for index in range(4):
++        segment.grant(126 + index, 0, scenario.clock + 5000 + 20 * index)
++    scenario.send(segment)
++    scenario.drain(150)
++    scenario.read_level()
++    assert model.queue_level() == 2 << 16 | 4
++
++    # The reports still queued are lost, and the time base stays stopped after the release, so
++    # the grants that wait at the port stay queued.
 +    scenario.action(HOLD_RESET, SYS_RESET, 1)
 +    read(DOMAIN_STATUS, 0x1, UNCHECKED)
 +    read(DOMAIN_STATUS, 0x1)
 +    read(QUEUE_LEVEL, 0, ERROR | FIRST_CYCLE)
++    del model.reports[-model.report_hold:]
++    model.report_hold = None
 +    model.queue.clear()
++    model.states.clear()
 +    model.reset_counters()
 +    model.config.reset_sys()
 +    segment = scenario.segment()
@@ -185,6 +204,7 @@
 +    scenario.offer(segment)
 +    scenario.action(RELEASE_LEVEL, segment.number)
 +    scenario.read_level()
++    scenario.ready(0, HIGH)
 +    read(SYS_STATUS, 0)
 +    return scenario
 +
