@@ -18,7 +18,8 @@ def main():
     source, patch = sys.argv[1], sys.argv[2]
     subprocess.run([sys.executable, os.path.join(source, "model", "make_cases.py")], check=True)
 
-    # One diff a changed or new case file, in name order
+    # CASE FILES
+    # One diff for each changed or new file, in name order
     cases = os.path.join(source, "tests", "cases")
     lines = [HEADER]
     changed = 0
