@@ -146,3 +146,34 @@ reason = "the tester holds the resets released in test modes, and the first stag
 [[fault]]
 patch = "tests/cases/queue_level_fault.patch"
 fails = "bench"
+
+[files]
+synth = "build/eco1/1_synth.v"
+odb = "build/eco1/6_final.odb"
+gds = "build/eco1/6_final.gds"
+
+# FROZEN
+# Release 1.0's final database, fill included: the ECO takes the fillers' sites, and
+# fill is not compared
+[frozen]
+start = "build/uba/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ECO TARGETS
+# The change needs 34 cells (the address decode, the index decode and two gates a bit for
+# fourteen bits). The rest is left for buffers of the repair rounds.
+[[goal]]
+figure = "cells_added"
+max = 64
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150

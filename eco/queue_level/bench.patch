@@ -169,9 +169,9 @@
      // SCAN CAPTURE
      // select_model is scan_en as taken by the last falling tck edge, so a rising tck edge reaches
      // the fast domains exactly when it is set in scan mode
-@@ -1278,6 +1405,10 @@
+@@ -1321,6 +1448,10 @@
                  end
-                 OP_APB_PULSE: apb_pulse(a[1:0], b, c[31:0]);
+                 OP_APB_PULSE: apb_pulse(a[8:0], b, c[31:0]);
                  OP_ADJACENT_DRIFT: adjacent_drift();
 +                OP_GRANTS_WAITING: grants_waiting(a, int'(b));
 +                OP_WAIT_REPORTS: wait_reports(a, int'(b));

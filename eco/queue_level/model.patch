@@ -53,7 +53,7 @@
          read(address, 0, ERROR | FIRST_CYCLE)
          scenario.write(address, 0x12345678, ERROR | FIRST_CYCLE)
  
-@@ -1217,8 +1233,160 @@
+@@ -1309,8 +1325,160 @@
      return scenario
  
  
