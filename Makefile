@@ -172,7 +172,8 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift capture
-VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef .lef _pins.tsv $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc) $(VIEW_MODES:%=_%_flat.sdc))
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+VIEWS := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef .lef _pins.tsv $(VIEW_MODELS:%=_%.lib) $(VIEW_MODELS:%=_%.sdc) $(VIEW_MODES:%=_%_flat.sdc))
 VIEW_SETUP := flow/views.tcl flow/kit.tcl flow/clock_cells.tcl $(BUILD_DIR)/6_final.gds
 
 .PHONY: views
@@ -189,14 +190,15 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_SETUP)
 $(VIEW_DIR)/$(DESIGN)_pins.tsv: $(VIEW_SETUP)
 	$(call run_stage,view_pins,env VIEW=pins $(OPENROAD) flow/views.tcl)
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SETUP) $(SDC_FILES)
-	$(call run_stage,view_lib_$*,env VIEW=lib VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
-
-$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_SETUP) constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_clocks.sdc
+# The block's own SDC of each mode, with leaf pins, for its netlist and SPEF
+$(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%_flat.sdc): $(VIEW_DIR)/$(DESIGN)_%_flat.sdc: $(VIEW_SETUP) constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_clocks.sdc
 	$(call run_stage,view_sdc_$*,env VIEW=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl)
 
-# The block's own SDC of each mode, with leaf pins, for its netlist and SPEF
-$(VIEW_DIR)/$(DESIGN)_%_flat.sdc: $(VIEW_DIR)/$(DESIGN)_%.sdc ;
+# Timing model of each mode and corner, and its port-only SDC from the same session
+$(VIEW_MODELS:%=$(VIEW_DIR)/$(DESIGN)_%.lib): $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SETUP) $(SDC_FILES) $(TEST_SDC_FILES) $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%_flat.sdc)
+	$(call run_stage,view_lib_$*,env VIEW=lib VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views.tcl)
+
+$(VIEW_MODELS:%=$(VIEW_DIR)/$(DESIGN)_%.sdc): $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/$(DESIGN)_%.lib ;
 
 # TRIAL CLOCK TREE
 cts-trial: $(BUILD_DIR)/5_cts_trial.odb $(BUILD_DIR)/5_cts_trial.png

@@ -1,7 +1,5 @@
-# Hand-off views of the final layout, one session a view: VIEW is lef, pins, lib (with
-# VIEW_CORNER SS, TT or FF) or sdc (with VIEW_MODE func, shift or capture). A Liberty view
-# loads its corner's libraries alone, since with several corners loaded a fast view got
-# the slow clock-to-output.
+# Each Liberty view loads its own corner's libraries alone, since with several corners
+# loaded a fast view got the slow clock-to-output.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/kit.tcl
 source $flow_dir/clock_cells.tcl
@@ -42,6 +40,52 @@ proc read_mode_sdc {file} {
     }
 }
 
+# The port-only SDC of one mode and corner goes with the timing model. The model's arcs
+# run from the clock port and carry the block's insertion, while the budgets count from
+# the clock at a reference register. Every port delay is therefore counted from the
+# ideal edge (-source_latency_included), and each clock gets the reference register's
+# arrival as a negative source latency, which puts the model's clock pin that much
+# ahead of the edge. A plain set_clock_latency would not do: OpenSTA then takes the
+# clock as ideal and swaps the model's clock tree paths for it.
+proc write_port_sdc {flat_file port_file latencies} {
+    set channel [open $flat_file]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set lines {}
+    foreach line [split $text \n] {
+        # The select pins follow from the ports, and no SRAM is left to derate
+        if {[regexp {^set_case_analysis .*get_pins} $line]
+                || [regexp {^set_timing_derate .*get_lib_cells \{fake} $line]} {
+            continue
+        }
+
+        # The integrator reads it in the scope of the block's instance
+        if {[regexp {^current_design } $line]} {
+            continue
+        }
+        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
+        if {[regexp {^set_(input|output)_delay } $line]} {
+            regsub { -add_delay } $line { -add_delay -source_latency_included } line
+        }
+        if {[regexp {get_pins|get_cells|get_nets} $line]} {
+            error "an internal object is left in $port_file: $line"
+        }
+        lappend lines $line
+    }
+
+    lappend lines "###############################################################################" \
+        "# Clock insertion of the block at the reference register" \
+        "###############################################################################"
+    foreach {clock early late} $latencies {
+        # The late arrival sets the early edge at the model pin, and the other way round
+        lappend lines [format "set_clock_latency -source -early %.1f \[get_clocks {%s}\]" [expr {-$late}] $clock]
+        lappend lines [format "set_clock_latency -source -late %.1f \[get_clocks {%s}\]" [expr {-$early}] $clock]
+    }
+    set channel [open $port_file w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
 switch $view {
     lef {
         write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
@@ -63,55 +107,55 @@ switch $view {
         close $channel
     }
     lib {
+        set mode $::env(VIEW_MODE)
         set corner $::env(VIEW_CORNER)
         read_corner $corner
-        # The scan pins stay free as in the flow, since a clock gate held open by case
-        # analysis passes no edge in OpenSTA. The port drivers are left out.
+
+        # The scan pins stay free in func as in the flow, since a clock gate held open by
+        # case analysis passes no edge in OpenSTA. The port drivers are left out.
         set ::clock_tree_built 1
-        set ::flow_scan_free 1
+        if {$mode eq "func"} {
+            set ::flow_scan_free 1
+        }
         set ::views_no_driver 1
-        read_mode_sdc constraints/${design}_func.sdc
+        read_mode_sdc constraints/${design}_$mode.sdc
         read_spef $build_dir/6_final.spef
-        write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+        write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
+            $out_dir/${design}_${mode}_$corner.lib
+
+        # Reference arrivals, early and late, at the register that the flat SDC's port
+        # budgets count from
+        set latencies {}
+        foreach clock [all_clocks] {
+            set name [get_property $clock name]
+            set words [at_mean_arrival $name]
+            if {[llength $words] < 4} {
+                continue
+            }
+            set vertex [lindex [[lindex $words 3] vertices] 0]
+            set arrivals {}
+            foreach side {min max} {
+                set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+                lappend arrivals [sta::time_sta_ui [expr {[$path arrival] - [$clock time rise]}]]
+            }
+            lappend latencies $name {*}$arrivals
+        }
+        write_port_sdc $out_dir/${design}_${mode}_flat.sdc $out_dir/${design}_${mode}_$corner.sdc $latencies
+        puts "views: $mode model and port SDC at $corner, reference early and late arrivals (ps):"
+        foreach {clock early late} $latencies {
+            puts [format "views:   %-8s %7.1f %7.1f" $clock $early $late]
+        }
     }
     sdc {
         set mode $::env(VIEW_MODE)
         read_corner SS
+
+        # The SPEF comes first, as in the sign-off, since the reference registers of the
+        # port budgets are chosen while the SDC is read
+        read_spef $build_dir/6_final.spef
         set ::clock_tree_built 1
         read_mode_sdc constraints/${design}_$mode.sdc
-        # The flat SDC is the block's own, for its netlist with the final parasitics
         write_sdc -no_timestamp -digits 4 $out_dir/${design}_${mode}_flat.sdc
-
-        # The mode SDC of the hand-off names ports only, so that it reads around the
-        # timing model, which has no internal pins. The case analysis on the
-        # controllers' select pins follows from the ports, the port budgets count from
-        # the clock edge at the port, and the SRAMs' derates drop out, since the model's
-        # arcs carry the insertion and the derated SRAM delays.
-        set channel [open $out_dir/${design}_${mode}_flat.sdc]
-        set text [string map [list "\\\n" " "] [read $channel]]
-        close $channel
-        set lines {}
-        set dropped 0
-        foreach line [split $text \n] {
-            if {[regexp {^set_case_analysis .*get_pins} $line]
-                    || [regexp {^set_timing_derate .*get_lib_cells \{fake} $line]} {
-                incr dropped
-                continue
-            }
-            # The integrator reads it in the scope of the block's instance
-            if {[regexp {^current_design } $line]} {
-                continue
-            }
-            regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
-            if {[regexp {get_pins|get_cells|get_nets} $line]} {
-                error "an internal object is left in the $mode SDC: $line"
-            }
-            lappend lines $line
-        }
-        set channel [open $out_dir/${design}_$mode.sdc w]
-        puts -nonewline $channel [join $lines \n]
-        close $channel
-        puts "views: $mode SDC written with ports only, $dropped internal case analyses and SRAM derates left out"
     }
     default {
         error "unknown view $view"

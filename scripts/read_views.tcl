@@ -96,6 +96,42 @@ proc verilog_ports {file module} {
     return [lsort $names]
 }
 
+# Worst arc of each pin and kind in a Liberty file: setup (setup_*) and clock to output
+# (*_edge), as a dict kind -> pin -> ps
+proc liberty_arcs {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set arcs {setup {} output {}}
+    set pin ""
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+            set kind ""
+        } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> kind]} {
+        } elseif {$pin ne "" && [regexp {values\("([^"]+)"\)} $line -> values]} {
+            set value [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]]
+            foreach {name match} {setup setup_* output *_edge} {
+                if {[string match $match $kind] && (![dict exists $arcs $name $pin] || $value > [dict get $arcs $name $pin])} {
+                    dict set arcs $name $pin $value
+                }
+            }
+        }
+    }
+    return $arcs
+}
+
+# Pin and value of the largest arc in a dict pin -> ps, among pins, or none
+proc worst_arc {arcs {pins *}} {
+    set worst {none -1e9}
+    dict for {pin value} $arcs {
+        if {($pins eq "*" || $pin in $pins || [regsub {\[\d+\]$} $pin ""] in $pins) && $value > [lindex $worst 1]} {
+            set worst [list $pin $value]
+        }
+    }
+    return $worst
+}
+
 switch -glob $step {
     layout {
         # LEF AS A MACRO
@@ -236,15 +272,18 @@ switch -glob $step {
     }
     lib_* {
         # LIBERTY AND SDC AROUND AN INSTANCE
+        # Each mode's model with its own port-only SDC. SS and FF must meet every budget,
+        # TT is only printed.
         lassign [split $step _] -> corner mode
-        set lib_file $views/${design}_$corner.lib
-        set sdc_file $views/${design}_$mode.sdc
+        set lib_file $views/${design}_${mode}_$corner.lib
+        set sdc_file $views/${design}_${mode}_$corner.sdc
+        set label "lib $mode $corner"
         read_kit_libs $corner
         set output [quiet_run {read_liberty $lib_file}]
-        report_check [expr {[first_problem $output] eq ""}] "lib $corner read" "$lib_file [first_problem $output]"
+        report_check [expr {[first_problem $output] eq ""}] "$label read" "$lib_file [first_problem $output]"
         set cell [get_lib_cells -quiet */$design]
         if {$cell eq ""} {
-            report_check 0 "lib $corner cell" "no cell $design"
+            report_check 0 "$label cell" "no cell $design"
             finish
         }
         read_kit_lefs
@@ -265,7 +304,7 @@ switch -glob $step {
         set netlist_pins [verilog_ports $views/$design.v $design]
         set extra [lmap pin $lib_pins {expr {$pin in $netlist_pins ? [continue] : $pin}}]
         set absent [lmap pin $netlist_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
-        report_check [expr {[llength $extra] == 0 && [llength $absent] == 0}] "lib $corner pins" \
+        report_check [expr {[llength $extra] == 0 && [llength $absent] == 0}] "$label pins" \
             "[llength $lib_pins] pins, [llength $netlist_pins] netlist ports, extra [lrange $extra 0 3], absent [lrange $absent 0 3]"
 
         # Liberty figures: the worst setup and clock-to-output arcs, read from the file
@@ -275,51 +314,38 @@ switch -glob $step {
             set estimates [split [string trim [read $channel]] \n]
             close $channel
         }
+        set arcs [liberty_arcs $lib_file]
         set channel [open $lib_file]
-        set text [read $channel]
+        set area none
+        regexp {cell \("?[^")]*"?\) \{\s*area\s*:\s*([\d.]+)} [read $channel] -> area
         close $channel
-        set worst_setup {-1e9 none}
-        set worst_output {-1e9 none}
-        set sram_setup {-1e9 none}
-        set sram_output {-1e9 none}
-        set pin ""
-        set kind ""
-        foreach line [split $text \n] {
-            if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-                set kind ""
-            } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> kind]} {
-            } elseif {$pin ne "" && [regexp {values\("([^"]+)"\)} $line -> values]} {
-                set value [tcl::mathfunc::max {*}[split [string map {" " ""} $values] ,]]
-                set port [regsub {\[\d+\]$} $pin ""]
-                foreach {worst sram_worst match} {worst_setup sram_setup setup_* worst_output sram_output *_edge} {
-                    if {![string match $match $kind]} {
-                        continue
-                    }
-                    if {$value > [lindex [set $worst] 0]} {
-                        set $worst [list $value $pin]
-                    }
-                    if {($pin in $estimates || $port in $estimates) && $value > [lindex [set $sram_worst] 0]} {
-                        set $sram_worst [list $value $pin]
-                    }
-                }
+        set master [[ord::get_db] findMaster $design]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        puts [format "info  %s area: %s um2, LEF outline %.1f um2" $label $area \
+            [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]]
+        foreach {name kind pins} [list "setup" setup * "clock to output" output * \
+                "setup at an SRAM port" setup $estimates "clock to output at an SRAM port" output $estimates] {
+            lassign [worst_arc [dict get $arcs $kind] $pins] pin value
+            if {$pin eq "none"} {
+                puts "info  $label worst $name: none"
+                continue
             }
+            set note [expr {$pin in $estimates ? ", estimate (typical-only SRAM)" : ""}]
+            puts [format "info  %s worst %s: %.1f ps at %s%s" $label $name $value $pin $note]
         }
-        if {$mode eq "func"} {
-            set area none
-            regexp {cell \("?[^")]*"?\) \{\s*area\s*:\s*([\d.]+)} $text -> area
-            set master [[ord::get_db] findMaster $design]
-            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-            puts [format "info  lib %s area: %s um2, LEF outline %.1f um2" $corner $area \
-                [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]]
-            foreach {label figure} [list "setup" $worst_setup "clock to output" $worst_output \
-                    "setup at an SRAM port" $sram_setup "clock to output at an SRAM port" $sram_output] {
-                lassign $figure value pin
-                if {$pin eq "none"} {
-                    puts "info  lib $corner worst $label: none"
-                    continue
-                }
-                set note [expr {$pin in $estimates ? ", estimate (typical-only SRAM)" : ""}]
-                puts [format "info  lib %s worst %s: %.1f ps at %s%s" $corner $label $value $pin $note]
+
+        # The fast model must carry fast delays: the SS model's worst clock-to-output
+        # pin, compared in both
+        if {$corner eq "FF"} {
+            set slow_file $views/${design}_${mode}_SS.lib
+            if {![file exists $slow_file]} {
+                report_check 0 "$label faster than SS" "no $slow_file"
+            } else {
+                lassign [worst_arc [dict get [liberty_arcs $slow_file] output]] pin slow
+                set fast [expr {[dict exists $arcs output $pin] ? [dict get $arcs output $pin] : "none"}]
+                report_check [expr {$fast ne "none" && $fast < $slow}] "$label faster than SS" \
+                    [format "clock to output at %s: %s ps at FF, %.1f ps at SS" $pin \
+                        [expr {$fast eq "none" ? $fast : [format %.1f $fast]}] $slow]
             }
         }
 
@@ -345,7 +371,7 @@ switch -glob $step {
             }
         }
         close $channel
-        report_check [expr {[llength $unparsed] == 0}] "sdc $mode commands" \
+        report_check [expr {[llength $unparsed] == 0}] "sdc $mode $corner commands" \
             "$commands commands, [llength $unparsed] outside plain SDC [lrange [lsort -unique $unparsed] 0 4]"
 
         set channel [open $sdc_file]
@@ -356,16 +382,44 @@ switch -glob $step {
         set messages [regexp -all -line {WARNING|ERROR|Warning|Error} $output]
         set stop ""
         regexp -line {^ERROR (.*)$} $output -> stop
-        report_check [expr {$problem eq ""}] "sdc $mode on lib $corner" \
+        report_check [expr {$problem eq ""}] "sdc $mode $corner on model" \
             "$messages messages, $leaf_pins leaf-pin references, first: $problem, stopped: $stop"
-        if {$problem eq ""} {
-            set_propagated_clock [all_clocks]
-            foreach {delay label} {max setup min hold} {
-                set slacks [lmap path_end [find_timing_paths -path_delay $delay -group_path_count 1] {
-                    sta::time_sta_ui [$path_end slack]
-                }]
-                set slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
-                puts "info  lib $corner sdc $mode worst $label slack: $slack ps, estimate where an SRAM port is on the path"
+        if {$problem ne ""} {
+            finish
+        }
+
+        # Worst setup and hold around the model. Timing messages count as misses too,
+        # since a clock pair without a common period is not timed as meant.
+        set_propagated_clock [all_clocks]
+        foreach {delay check} {max setup min hold} {
+            set output [quiet_run {set path_ends [find_timing_paths -path_delay $delay -group_path_count 1]}]
+            set problem [first_problem $output]
+            set worst ""
+            foreach path_end $path_ends {
+                set slack [sta::time_sta_ui [$path_end slack]]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+                        [get_full_name [get_property $path_end endpoint]]]
+                }
+            }
+            if {$worst eq ""} {
+                set detail "no path"
+                set met 0
+            } else {
+                lassign $worst slack start end
+                set port [lindex [lmap name [list $start $end] {expr {[string first / $name] < 0 ? $name : [continue]}}] 0]
+                set note [expr {$port in $estimates || [regsub {\[\d+\]$} $port ""] in $estimates ? ", estimate (typical-only SRAM)" : ""}]
+                set detail [format "%.1f ps, %s to %s%s" $slack $start $end $note]
+                set met [expr {$slack >= 0}]
+            }
+            if {$problem ne ""} {
+                append detail ", $problem"
+                set met 0
+            }
+            if {$corner eq "TT"} {
+                puts "info  [format %-28s "$label $check slack"] $detail"
+            } else {
+                report_check $met "$label $check slack" $detail
             }
         }
     }

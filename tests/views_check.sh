@@ -6,11 +6,19 @@ mkdir -p $work
 rm -f $work/*.log $work/lef_size.txt $work/sram_ports.txt
 echo "views-check: $views"
 
+modes="func shift capture"
+corners="SS TT FF"
+
 # FILES
 failed=0
-for name in $DESIGN.gds $DESIGN.lef $DESIGN.v $DESIGN.spef ${DESIGN}_pins.tsv \
-        ${DESIGN}_SS.lib ${DESIGN}_TT.lib ${DESIGN}_FF.lib ${DESIGN}_func.sdc ${DESIGN}_shift.sdc ${DESIGN}_capture.sdc \
-        ${DESIGN}_func_flat.sdc ${DESIGN}_shift_flat.sdc ${DESIGN}_capture_flat.sdc; do
+names="$DESIGN.gds $DESIGN.lef $DESIGN.v $DESIGN.spef ${DESIGN}_pins.tsv"
+for mode in $modes; do
+    for corner in $corners; do
+        names="$names ${DESIGN}_${mode}_$corner.lib ${DESIGN}_${mode}_$corner.sdc"
+    done
+    names="$names ${DESIGN}_${mode}_flat.sdc"
+done
+for name in $names; do
     if [ -s $views/$name ]; then
         printf '%-5s %-28s %s\n' ok "file $name" "$(wc -c < $views/$name) bytes"
     else
@@ -21,10 +29,14 @@ done
 
 # OPENROAD AND OPENSTA
 # One session a step, each reading the views afresh. A step that stops without its
-# closing line has failed, whatever it printed.
-steps="layout netlist sdc_func sdc_shift sdc_capture sdc_func_flat sdc_shift_flat sdc_capture_flat"
-for corner in SS TT FF; do
-    for mode in func shift capture; do
+# closing line has failed, whatever it printed. The port-only SDCs of TT and FF differ
+# from SS only in their clock latencies, so only the SS ones are read on the netlist.
+steps="layout netlist"
+for mode in $modes; do
+    steps="$steps sdc_${mode}_SS sdc_${mode}_flat"
+done
+for corner in SS FF TT; do
+    for mode in $modes; do
         steps="$steps lib_${corner}_$mode"
     done
 done
