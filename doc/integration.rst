@@ -118,8 +118,8 @@ captures on tck. scan_en goes high again after the pulses to unload.
 Constraints
 -----------
 
-Every port budget counts from the mean clock arrival at the registers that the
-port reaches, and each SDC carries its own budgets. Ports are driven by BUFx4
+Every port budget counts from the mean clock arrival at the registers of its
+clock, and each SDC carries its own budgets. Ports are driven by BUFx4
 (clocks) and BUFx2 (data) in the block's SDC, and every output carries 4 fF.
 Uncertainty for setup is 3% of each fast period and 300 ps for pclk and tck,
 and 10 ps for hold. Timing uses 5% on-chip variation each way, and the SRAMs'
@@ -169,35 +169,242 @@ Hand-off views
      - layout, with the SRAMs as empty cells
    * - uba.lef
      - abstract, with pins on M4 and M5, and obstructions
-   * - uba_SS.lib, uba_TT.lib, uba_FF.lib
-     - timing models in func, each written in a session of its own corner
    * - uba.v
      - netlist, without fill and tap cells
    * - uba.spef
      - parasitics of the final layout
-   * - uba_func.sdc, uba_shift.sdc, uba_capture.sdc
-     - each mode's constraints at the ports, for the timing models
    * - uba_func_flat.sdc, uba_shift_flat.sdc, uba_capture_flat.sdc
      - each mode's constraints of the block itself, for the netlist and SPEF
+   * - uba_MODE_CORNER.lib, nine files (uba_func_SS.lib and so on)
+     - timing model of one mode at one corner
+   * - uba_MODE_CORNER.sdc, nine files (uba_func_SS.sdc and so on)
+     - the mode's constraints at the ports, for the model of the same name
    * - uba_pins.tsv
      - pins
 
-Every SDC stands alone and sources no other file. The port-only SDCs leave out
-the case analysis on the controllers' select pins, which follows from the
-ports, and the SRAM derates, which the models' arcs already carry. Their port
-budgets count from the clock edge at the port, since a model has no internal
-pins, while the block's own budgets count from the mean clock arrival at its
-registers. Around a model, the port-only SDC is therefore pessimistic by the
-block's insertion for outputs and for input hold, and optimistic by as much
-for input setup. It serves to read the model, and the top's own constraints
-must take the budgets from the flat SDC with the model's clock insertion
-added. The flat SDCs are those the sign-off read.
+Every SDC stands alone and sources no other file. The flat SDCs are those the
+sign-off read. They are written after the SPEF is read, as in the sign-off,
+because the reference register of each port budget is chosen while the SDC is
+read.
 
-The timing models are written without port drivers, so that the top's own
+Timing models
+~~~~~~~~~~~~~
+
+Each mode has models of its own, because the registers change clocks between
+modes. In shift the controllers and the APB clock mux give tck to every
+register, and in capture the APB domain runs on tck. A func model read with the
+shift SDC times paths that do not exist in shift. On Release 1.0 it timed
+scan_en against the scan enables of the sys_clk registers, under the 964.5 ps
+bound from tck to sys_clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - input delay of scan_en against tck, and the port
+     - 4000.0 + 9.9 = 4009.9
+   * - bound from tck to sys_clk, less the model's setup arc at scan_en
+     - 964.5 - 2204.9 = -1240.4
+   * - slack
+     - -5250.2
+
+Each model is written by OpenSTA (write_timing_model) from the final netlist
+and SPEF, with the mode's SDC, in a session that loads only its own corner's
+libraries. The models are written without port drivers, so that the top's own
 drivers count once. In func they leave scan_mode and scan_en free, as the
 layout flow does, because OpenSTA passes no edge through a clock gate whose
-enable is held high by case analysis. Every arc that starts or ends at an SRAM
-rests on the typical-only SRAM models and is an estimate.
+enable is held high by case analysis.
+
+The arcs run from the clock port, so they contain the block's clock insertion.
+Each clock pin also carries min and max clock tree paths. Note that
+write_timing_model takes no derate into the arcs. With the derates removed
+before writing, the SS model of Release 1.0 came out the same byte for byte.
+Around the model, OpenSTA applies the SDC's 5% to the clock-to-output arcs,
+but not to the setup and hold arcs, and the SRAMs' further 10% is lost. Every
+arc that starts or ends at an SRAM rests on the typical-only SRAM models and is
+an estimate.
+
+The fast models carry fast delays. In func, the clock-to-output arc at
+scan_out[7] at its largest load is 969.5 ps at SS, 678.8 ps at TT and 519.3 ps
+at FF, and views-check compares that arc between SS and FF in every mode.
+
+Port-only SDCs
+~~~~~~~~~~~~~~
+
+In the flat SDC each budget names a reference register near the mean clock
+arrival (-reference_pin). A model has no internal pins, so the port-only SDC
+counts the budgets from the ideal clock edge and moves the model's clock pin
+ahead of that edge by the reference register's arrival:
+
+- Every set_input_delay and set_output_delay has -source_latency_included, so
+  no source latency is added on the port side.
+- Every clock that reaches a register has a negative source latency. The early
+  latency is minus the late arrival at the reference register, and the late
+  latency is minus the early arrival. Each check then sees the reference edge
+  that the flat SDC gives it.
+
+The arrivals are taken at each mode's and corner's own reference register, in
+the session that writes the model. Everything else is the flat SDC, without the
+case analysis on the controllers' select pins, which follows from the ports,
+and without the SRAM derates, since no SRAM is left around the model.
+
+.. list-table:: Reference arrivals on Release 1.0, early and late (ps)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - SS
+     - TT
+     - FF
+   * - func
+     - sys_clk
+     - 206.2, 240.9
+     - 166.6, 194.2
+     - 146.2, 169.7
+   * - func
+     - rx_clk
+     - 220.5, 255.5
+     - 177.5, 205.1
+     - 154.6, 179.7
+   * - func
+     - pclk
+     - 201.6, 232.1
+     - 155.2, 178.2
+     - 128.8, 147.8
+   * - func
+     - tck
+     - 87.8, 100.0
+     - 74.2, 84.6
+     - 67.0, 76.5
+   * - shift
+     - sys_clk
+     - 48.1, 54.7
+     - 40.1, 45.7
+     - 35.9, 40.9
+   * - shift
+     - rx_clk
+     - 65.3, 74.4
+     - 53.5, 61.0
+     - 47.4, 54.1
+   * - shift
+     - tck
+     - 227.1, 264.6
+     - 184.9, 215.9
+     - 164.0, 189.9
+   * - capture
+     - sys_clk
+     - 206.2, 240.9
+     - 166.6, 194.2
+     - 146.2, 169.7
+   * - capture
+     - rx_clk
+     - 220.5, 255.5
+     - 177.5, 205.1
+     - 154.6, 179.7
+   * - capture
+     - tck
+     - 204.6, 234.6
+     - 157.6, 180.2
+     - 131.5, 150.1
+
+For example, grant_tdata must arrive at most 480 ps after the reference
+register's clock. For the setup check at SS, the early latency of -240.9 ps puts
+the model's sys_clk pin 240.9 ps ahead of the edge that the 480 ps count from.
+The model's setup arc counts from that pin, as the netlist counts the budget
+from the late arrival at the reference register.
+
+We tried set_clock_latency on the clock first. OpenSTA then takes the clock as
+ideal at the model and replaces the model's insertion by its clock tree paths,
+the min path for setup and the max path for hold. For rx_clk at SS these are
+68.7 and 264.6 ps, far apart because the controller's own flops sit near the
+pin, and the rx_data setup read 216 ps better than on the netlist. A virtual
+reference clock with the same latency should serve as well, but every exception
+names the real clocks and would have to be repeated for it.
+
+Models against the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+views-check reads every model around an instance with its own port-only SDC.
+It fails unless the worst setup and hold slack are 0 or more at SS and at FF,
+and it only prints them at TT.
+
+We read each model with its port-only SDC, and the netlist with the flat SDC
+and the SPEF, in the same OpenSTA, and took the worst slack over the ports of
+each kind. In func and capture the scan ports are left out, because the
+netlist was read with scan_en free, as in the layout flow.
+
+.. list-table:: Worst slack at the ports on Release 1.0, netlist and model (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - func
+     - SS
+     - 50.7, 90.0
+     - 54.1, 64.1
+     - 92.4, 52.3
+     - 123.3, 111.4
+   * - func
+     - FF
+     - 255.4, 277.6
+     - 11.2, 19.2
+     - 242.3, 216.1
+     - 53.8, 44.2
+   * - shift
+     - SS
+     - 399.9, 421.7
+     - 7.7, 14.7
+     - 5216.5, 5173.9
+     - 104.2, 84.8
+   * - shift
+     - FF
+     - 483.8, 496.8
+     - 7.8, 17.5
+     - 5439.0, 5410.4
+     - 22.4, 5.4
+   * - capture
+     - SS
+     - 50.7, 90.0
+     - 50.6, 60.9
+     - 92.4, 52.3
+     - 126.6, 114.8
+   * - capture
+     - FF
+     - 255.4, 277.6
+     - 11.2, 18.4
+     - 242.3, 216.1
+     - 54.8, 45.2
+
+Around the model, input checks read better than on the netlist, by up to 54 ps
+for setup and 12.6 ps for hold over all port groups, because the model's setup
+and hold arcs carry no OCV. Output checks read worse, by up to 43 ps for setup
+and 19 ps for hold, because the model gets no credit for the clock path that
+the launching register shares with the reference register.
+
+What the top keeps or changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Read a port-only SDC only with the model of the same mode and corner, and
+  keep its source latencies and -source_latency_included together. Dropping
+  the latencies puts every output and every input hold check short by the
+  reference arrival (-153.9 ps setup and -144.6 ps hold on the func model at
+  SS).
+- At the top, the block's clock pins are driven by the top's tree. A budget
+  seen from the block's clock pin is the budget plus the reference arrival of
+  the table above, late for input setup and output hold and early for input
+  hold and output setup.
+- Replace the port drivers (BUFx4 on clocks, BUFx2 on data) and the 4 fF loads
+  by those of the top.
+- Keep the 5% derate, since the model's clock-to-output arcs get their OCV
+  only from it.
+- Keep 55 ps more setup margin and 13 ps more hold margin at the block's
+  inputs when they are timed on a model, since its setup and hold arcs carry no
+  OCV, or time them on the netlist with the flat SDC and the SPEF.
 
 Memories
 --------
@@ -212,8 +419,9 @@ Known limits
 
 - Every figure that involves an SRAM rests on typical-only models and is an
   estimate.
-- The port-only SDCs count port budgets from the clock edge at the port (see
-  Hand-off views).
+- The timing models carry no OCV in their setup and hold arcs, so input
+  checks read on a model are optimistic against the netlist (see Hand-off
+  views).
 - A state command to one ONU that meets two of its drift updates in
   consecutive cycles is handled, and a bench run covers it, but only after an
   rx_clk stop leaves a grant behind. Back-to-back bursts of one ONU can't

@@ -96,3 +96,11 @@ of the routing-layer check, which lie in tests/cases.
        tree, with the stage breakdown of bac6638
      - verdict fail on both domains: insertion 11,073.4 ps on sys_clk and
        5,422.7 ps on rx_clk, skew 8,723.1 and 3,526.1 ps
+   * - tests/views_check.sh, as make views-check runs it
+     - views of b16 with uba_func_SS.sdc stripped of its set_clock_latency lines
+     - exit 1: lib func SS setup slack -153.9 ps at grant_tready and hold
+       slack -144.6 ps at rx_data[59], as the port-only SDCs of Release 1.0 read
+   * - lib step of scripts/read_views.tcl, FF against SS
+     - views of b16 with uba_func_SS.lib copied over uba_func_FF.lib
+     - exit 1: clock to output at scan_out[7] 969.5 ps at FF and at SS, with
+       setup -4.5 ps and hold -6.8 ps against the FF SDC
