@@ -34,8 +34,8 @@ scan-shift:
 	@SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_REPORT) SCAN_NETLIST=$(SCAN_NETLIST) $(call test_work,scan) \
 	    tests/scan_shift.sh
 
-# Hand-off views read back as the top would: LEF and netlist in OpenROAD, each Liberty
-# with each mode's SDC in OpenSTA around an instance, and the GDS in KLayout
+# Hand-off views read back as the top would: LEF and netlist in OpenROAD, each timing
+# model with its own port-only SDC in OpenSTA around an instance, and the GDS in KLayout
 VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views
 
 views-check:
