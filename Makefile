@@ -194,7 +194,7 @@ $(VIEW_DIR)/$(DESIGN)_pins.tsv: $(VIEW_SETUP)
 $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%_flat.sdc): $(VIEW_DIR)/$(DESIGN)_%_flat.sdc: $(VIEW_SETUP) constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_clocks.sdc
 	$(call run_stage,view_sdc_$*,env VIEW=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl)
 
-# Timing model of each mode and corner, and its port-only SDC from the same session
+# Timing model of each mode and corner, and its port-only SDC from the same OpenROAD run
 $(VIEW_MODELS:%=$(VIEW_DIR)/$(DESIGN)_%.lib): $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SETUP) $(SDC_FILES) $(TEST_SDC_FILES) $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%_flat.sdc)
 	$(call run_stage,view_lib_$*,env VIEW=lib VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views.tcl)
 

@@ -210,8 +210,8 @@ bound from tck to sys_clk:
      - -5250.2
 
 Each model is written by OpenSTA (write_timing_model) from the final netlist
-and SPEF, with the mode's SDC, in a session that loads only its own corner's
-libraries. The models are written without port drivers, so that the top's own
+and SPEF, with the mode's SDC, in an OpenROAD run that loads only its own
+corner's libraries. The models are written without port drivers, so that the top's own
 drivers count once. In func they leave scan_mode and scan_en free, as the
 layout flow does, because OpenSTA passes no edge through a clock gate whose
 enable is held high by case analysis.
@@ -245,7 +245,7 @@ ahead of that edge by the reference register's arrival:
   that the flat SDC gives it.
 
 The arrivals are taken at each mode's and corner's own reference register, in
-the session that writes the model. Everything else is the flat SDC, without the
+the OpenROAD run that writes the model. Everything else is the flat SDC, without the
 case analysis on the controllers' select pins, which follows from the ports,
 and without the SRAM derates, since no SRAM is left around the model.
 

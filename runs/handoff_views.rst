@@ -54,8 +54,8 @@ Fix
 ---
 
 - A model is written for each mode and corner (uba_MODE_CORNER.lib), each in
-  a session of its own corner.
-- In the same session the port-only SDC of that mode and corner is written
+  an OpenROAD run of its own corner.
+- In the same run the port-only SDC of that mode and corner is written
   from the flat SDC. Its port delays have -source_latency_included, and each
   clock has the reference register's late and early arrival as negative early
   and late source latency.
