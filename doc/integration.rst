@@ -211,9 +211,9 @@ bound from tck to sys_clk:
 
 Each model is written by OpenSTA (write_timing_model) from the final netlist
 and SPEF, with the mode's SDC, in an OpenROAD run that loads only its own
-corner's libraries. The models are written without port drivers, so that the top's own
-drivers count once. In func they leave scan_mode and scan_en free, as the
-layout flow does, because OpenSTA passes no edge through a clock gate whose
+corner's libraries. The models are written without port drivers, so that the
+top's own drivers count once. In func they leave scan_mode and scan_en free, as
+the layout flow does, because OpenSTA passes no edge through a clock gate whose
 enable is held high by case analysis.
 
 The arcs run from the clock port, so they contain the block's clock insertion.
