@@ -14,3 +14,5 @@ uba,setup_slack_ns,0.036303
 uba,synth_cells,55871
 uba,timed_endpoints,49715
 uba,wire_length_um,480866
+uba_eco1,bench_throughput_gbps,49.77
+uba_eco1,bench_timestamp_latency_cycles,13
