@@ -146,11 +146,14 @@ add_cell eco_index_ones_gate NOR2x1_ASAP7_75t_R [list A [dict get $index_low 0] 
     Y $index_ones] $x $y
 add_cell eco_index_zeros_gate AND5x1_ASAP7_75t_R [list A [dict get $index_low 1] B [dict get $index_low 2] \
     C [dict get $index_low 3] D [dict get $index_low 5] E [dict get $index_low 6] Y $index_zeros] $x $y
-add_cell eco_index_gate NAND2x1_ASAP7_75t_R [list A $index_ones B $index_zeros Y $index_other] $x $y
+add_cell eco_index_gate NAND2x2_ASAP7_75t_R [list A $index_ones B $index_zeros Y $index_other] $x $y
 
 # READ DATA (sys)
 # Every other index reads 0 in these bits, so the level is ORed in ahead of each read
-# data flop, whose clock gate already enables it in the access step
+# data flop, whose clock gate already enables it in the access step. The level gate
+# sits at its counter flop, so that the counter's own net gains only a short branch.
+# On the first trial, with the gate at the read flop, the counters' nets were routed
+# again across the block and kept ten markers through 64 router iterations.
 set level_bits {}
 foreach bit {0 1 2 3 4 5 6} {
     lappend level_bits $bit "u_grant_queue.total_count\[$bit\]_reg"
@@ -161,10 +164,11 @@ foreach {bit counter} $level_bits {
     set flop [find_inst $flop_name]
     set data_pin [$flop findITerm D]
     set register_value [$data_pin getNet]
-    lassign [center [list $flop_name]] x y
     set level [add_net "eco_level_$bit"]
     set read_value [add_net "eco_read_value_$bit"]
-    add_cell "eco_level_gate_$bit" NOR2x1_ASAP7_75t_R [list A $index_other B [pin_net $counter QN] Y $level] $x $y
+    lassign [center [list $counter]] x y
+    add_cell "eco_level_gate_$bit" NOR2x2_ASAP7_75t_R [list A $index_other B [pin_net $counter QN] Y $level] $x $y
+    lassign [center [list $flop_name]] x y
     add_cell "eco_read_value_gate_$bit" OR2x2_ASAP7_75t_R [list A $register_value B $level Y $read_value] $x $y
     $data_pin disconnect
     $data_pin connect $read_value
@@ -216,28 +220,70 @@ global_route -end_incremental
 
 # The router computes access points only for the pins of the nets that it was given.
 # When it rips up a neighbouring net to clear a short, it can stop on one of that net's
-# pins (DRT-1231). That net then loses its wires as well and the route starts again, at
-# most three times, as in release 1.0's ECO stage.
+# pins (DRT-1231), as in release 1.0's ECO stage. The wires that it does not own stay
+# fixed, so a marker against one of them can outlast every iteration. Either way, the
+# nets named in the stop or in the markers lose their wires, and the route starts
+# again, at most four times.
 set drc_file $build_dir/eco_queue_level_drc.rpt
+proc marker_nets {drc_file} {
+    set names {}
+    if {[file exists $drc_file]} {
+        foreach {line names_text} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $drc_file]] {
+            foreach source $names_text {
+                if {[string match net:* $source]} {
+                    lappend names [string range $source 4 end]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter 20 -verbose 1} message]
     set route_log [utl::teeStringEnd]
-    if {!$failed} {
+    if {$failed} {
+        set pin_names {}
+        foreach {line pin_name} [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+            lappend pin_names $pin_name
+        }
+        if {[llength $pin_names] == 0} {
+            error $message
+        }
+        set nets {}
+        foreach pin_name $pin_names {
+            lappend nets [[$block findITerm $pin_name] getNet]
+            puts "eco queue_level: DRT-1231 on $pin_name"
+        }
+    } else {
+        set nets {}
+        foreach name [marker_nets $drc_file] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco queue_level: marker on net $name, which is not in the block"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+        if {[llength $nets] == 0} {
+            break
+        }
+    }
+    if {$attempt >= 4} {
         break
     }
-    set pin_names [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 3 || [llength $pin_names] == 0} {
-        error $message
-    }
-    foreach {line pin_name} $pin_names {
-        set net [[$block findITerm $pin_name] getNet]
+    foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         dict set touched [$net getName] $net
-        puts "eco queue_level: DRT-1231 on $pin_name, [$net getName] routed again"
     }
+    puts "eco queue_level: attempt $attempt, [llength $nets] nets routed again: [join [lsort [lmap net $nets {$net getName}]] {, }]"
 }
 
 set violations 0
