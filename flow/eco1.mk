@@ -98,7 +98,7 @@ $(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/finish.hash
 	@tail -n 2 $(ECO1_DIR)/finish.rpt
 
 eco1-views: $(ECO1_DIR)/6_final.gds
-	@$(MAKE) --no-print-directory -f flow/layout.mk BUILD_DIR=$(ECO1_DIR) views
+	@$(MAKE) --no-print-directory -j 4 -f flow/layout.mk BUILD_DIR=$(ECO1_DIR) views
 
 # The layout with the ECO's cells drawn over it
 eco1-picture: $(ECO1_DIR)/6_final_eco.png

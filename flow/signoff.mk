@@ -15,7 +15,9 @@ ECO1_SCRIPT_SETTINGS = BUILD_DIR=$(ECO1_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2
 
 .PHONY: signoff signoff-uba signoff-eco1 eco1-all
 
-signoff: finish views
+# The views are independent OpenROAD runs, four at a time
+signoff: finish
+	@$(MAKE) --no-print-directory -j 4 views
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-uba > $(BUILD_DIR)/signoff_uba.log 2>&1 & \
 	uba=$$!; \
@@ -36,10 +38,14 @@ signoff-uba:
 
 eco1-all: eco1-source eco1-synth eco1-finish eco1-views eco1-picture
 
+# The ECO's own scripts run beside its sign-off, which they do not read
 signoff-eco1: eco1-all
 	@failed=0; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) || failed=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) > $(ECO1_DIR)/signoff_eco1.log 2>&1 & \
+	run=$$!; \
 	for script in $(ECO1_SCRIPTS); do \
 	    $(MAKE) --no-print-directory -f flow/layout.mk $$script $(ECO1_SCRIPT_SETTINGS) || failed=1; \
 	done; \
+	wait $$run || failed=1; \
+	cat $(ECO1_DIR)/signoff_eco1.log; \
 	test $$failed -eq 0

@@ -160,11 +160,13 @@ start = "build/uba/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # ECO TARGETS
-# The change needs 34 cells (the address decode, the index decode and two gates a bit for
-# fourteen bits). The rest is left for buffers of the repair rounds.
+# The change needs 34 cells: the address decode, the index decode and two gates a bit
+# for fourteen bits. Release 1.0's repair rounds then add hold buffers wherever a mode's
+# hold slack is within their 10 ps margin, as on 1.0 (shift reads +7.7 ps at SS), so the
+# bounds leave room for some of those and the nets that they split.
 [[goal]]
 figure = "cells_added"
-max = 64
+max = 200
 
 [[goal]]
 figure = "cells_moved"
@@ -176,4 +178,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 500
