@@ -9,7 +9,11 @@ set stage_start [clock seconds]
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The new nets are globally routed on M2 to M5 alone. With M6 and M7 as well, their
+# guides crossed the block on M6, and the router left cut spacing markers on V5 that
+# outlasted every iteration and three routes with the nets in them removed.
+set_routing_layers -signal M2-M5 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
@@ -176,10 +180,12 @@ foreach {bit counter} $level_bits {
 puts "eco queue_level: [llength $new_cells] cells and [llength $new_nets] nets added"
 
 # PLACEMENT
-# Every start cell is locked, so legalizing moves only the new ones
+# Every start cell is locked, so legalizing moves only the new ones. A free site on
+# each side of a new cell leaves the router room to reach its pins.
 foreach inst $start_cells {
     $inst setPlacementStatus LOCKED
 }
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
 detailed_placement
 foreach inst $start_cells {
     $inst setPlacementStatus PLACED
@@ -217,6 +223,10 @@ dict for {name net} $touched {
 puts "eco queue_level: [dict size $touched] nets to route again"
 
 global_route -end_incremental
+
+# The detailed router takes every layer of the block, so that the old nets' guides on M6
+# and M7 stay legal
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The router computes access points only for the pins of the nets that it was given.
 # When it rips up a neighbouring net to clear a short, it can stop on one of that net's
