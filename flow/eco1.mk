@@ -103,8 +103,12 @@ eco1-views: $(ECO1_DIR)/6_final.gds
 # The layout with the ECO's cells drawn over it
 eco1-picture: $(ECO1_DIR)/6_final_eco.png
 
-$(ECO1_DIR)/6_final_eco.png: $(ECO1_DIR)/6_final.gds flow/picture.tcl flow/picture.py flow/picture.lyp
-	@PICTURE_ECO=$(ECO1_DIR)/eco_queue_level_cells.tsv PICTURE_ODB=$(ECO1_DIR)/6_final.odb \
+# Every cell that 1.0's final netlist lacks: the splice's cells and the repair rounds' buffers
+$(ECO1_DIR)/eco_cells_added.tsv: $(ECO1_DIR)/6_final.gds flow/added_cells.py
+	@python3 flow/added_cells.py $(BUILD_DIR)/6_final.v $(ECO1_DIR)/6_final.v $@
+
+$(ECO1_DIR)/6_final_eco.png: $(ECO1_DIR)/eco_cells_added.tsv flow/picture.tcl flow/picture.py flow/picture.lyp
+	@PICTURE_ECO=$(ECO1_DIR)/eco_cells_added.tsv PICTURE_ODB=$(ECO1_DIR)/6_final.odb \
 	    PICTURE_BOXES=$(ECO1_DIR)/6_final_eco.boxes $(OPENROAD) flow/picture.tcl > $(ECO1_DIR)/6_final_eco_picture.log 2>&1 || \
 	    { tail -n 20 $(ECO1_DIR)/6_final_eco_picture.log; exit 1; }
 	@klayout -zz -r flow/picture.py -rd boxes=$(ECO1_DIR)/6_final_eco.boxes -rd image=$@ \

@@ -25,6 +25,10 @@ layout.dbu = 0.001
 top = layout.create_cell("picture")
 indexes = {kind: layout.layer(number, 0) for kind, number in layers.items()}
 
+# In a picture of an ECO, its cells are the ones drawn large
+with open(boxes) as lines:
+    eco_picture = any(line.startswith("eco ") for line in lines)
+
 die = None
 with open(boxes) as lines:
     for line in lines:
@@ -36,7 +40,7 @@ with open(boxes) as lines:
             continue
         box = pya.DBox(*map(float, coordinates))
         # Clock cells are a few sites wide, so they are drawn at 1.6 um at least
-        if kind in ("trunk", "clock", "gate", "controller"):
+        if kind in ("trunk", "clock", "gate", "controller") and not eco_picture:
             box = box.enlarged(max(0.0, 0.8 - box.width() / 2), max(0.0, 0.8 - box.height() / 2))
         # An ECO's cells are drawn at 2.4 um, so that each one shows at this scale
         if kind == "eco":
@@ -52,8 +56,8 @@ y = die.bottom - 0.06 * die.height()
 swatch = 0.02 * die.height()
 clock_picture = any(not top.shapes(indexes[kind]).is_empty() for kind in ["trunk", "gate", "controller"])
 legend = ["sink", "controller", "trunk", "clock", "gate"] if clock_picture else ["logic", "register", "buffer", "clock", "macro"]
-if not top.shapes(indexes["eco"]).is_empty():
-    legend = ["logic", "register", "buffer", "macro", "eco"]
+if eco_picture:
+    legend = ["logic", "register", "buffer", "clock", "macro", "eco"]
 for kind in legend:
     top.shapes(indexes[kind]).insert(pya.DBox(x, y - swatch, x + 2 * swatch, y + swatch))
     top.shapes(indexes["legend"]).insert(pya.DText(kind, x + 3 * swatch, y - swatch))
