@@ -16,3 +16,16 @@ uba,timed_endpoints,49715
 uba,wire_length_um,480866
 uba_eco1,bench_throughput_gbps,49.77
 uba_eco1,bench_timestamp_latency_cycles,13
+uba_eco1,cell_area_um2,8496.17
+uba_eco1,core_area_um2,20692.9
+uba_eco1,die_area_um2,22021.6
+uba_eco1,excepted_endpoints,3160
+uba_eco1,exceptions,49
+uba_eco1,hold_slack_ns,0.008171
+uba_eco1,max_delays_ns,17.2505
+uba_eco1,period_ns,0.9645
+uba_eco1,power_mw,71.9583
+uba_eco1,setup_slack_ns,0.036229
+uba_eco1,synth_cells,55918
+uba_eco1,timed_endpoints,49715
+uba_eco1,wire_length_um,483432
