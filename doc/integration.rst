@@ -4,9 +4,17 @@ Wurtzite-UBA integration notes
 Wurtzite-UBA is placed once per PON port in the OLT MAC, as a hard block named
 uba with no parameters. Its ports, registers and behaviour are given in the
 Wurtzite-UBA interface note. These notes cover what the top needs to place,
-clock, test and time it. They go with Release 1.0, commit 93f9161, whose
-release run b16 gave the figures quoted here; the views are those that ``make
-views`` writes from that run's database.
+clock, test and time it. They go with Release 1.1, commit 8a9b541,
+whose release run b17 gave the figures quoted here unless Release 1.0 is
+named. The views are those that ``make signoff`` writes to build/eco1/views
+from that run's ECO database.
+
+Release 1.1 is Release 1.0 (commit 93f9161) with the QUEUE_LEVEL register at
+0x244, added by an ECO on 1.0's routed database. The outline, pins, pin order,
+clock tree and the place of every 1.0 cell are unchanged, so the LEF and the
+pin file equal 1.0's. The netlist, GDS, SPEF, timing models and SDCs are
+written again from the ECO's layout and replace 1.0's. A top that takes 1.1
+must take every view of it together.
 
 Outline and pins
 ----------------
@@ -35,7 +43,7 @@ Power
 
 Sign-off takes the power of the final netlist with its parasitics on the
 bench's workload run (back-to-back bursts at the full line rate) at SS. On
-the release run b16 it is 72.0 mW, of which 58.5 mW is the SRAMs' share, an
+the release run b17 it is 72.0 mW, of which 58.5 mW is the SRAMs' share, an
 estimate from their typical-only Liberty with 3 mW a macro added. The static IR
 drop at that power, fed at the M7 pins, is 1.25% (7.9 mV) of the supply.
 
@@ -158,7 +166,9 @@ There is no multicycle path and no false path for setup.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final layout into build/uba/views:
+``make views`` writes the views of Release 1.0's final layout into
+build/uba/views, and ``make eco1-views`` those of Release 1.1 into
+build/eco1/views, with the same names:
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +258,11 @@ The arrivals are taken at each mode's and corner's own reference register, in
 the OpenROAD run that writes the model. Everything else is the flat SDC, without the
 case analysis on the controllers' select pins, which follows from the ports,
 and without the SRAM derates, since no SRAM is left around the model.
+
+The table gives Release 1.0's arrivals. Release 1.1's SDCs carry their own,
+measured on the ECO's layout in the same way. In func at SS its sys_clk
+arrivals are 206.7 and 241.5 ps (b17), and those of rx_clk, pclk and tck
+are the same as on 1.0.
 
 .. list-table:: Reference arrivals on Release 1.0, early and late (ps)
    :header-rows: 1

@@ -245,6 +245,11 @@ handshake with held data. Each register lives in the domain that uses it.
 Accesses to a domain in reset, or to a domain whose acknowledge is overdue,
 end with apb_slverr, so a stopped rx_clk never hangs the APB bus.
 
+From Release 1.1, QUEUE_LEVEL reads the grant queue's and the report queue's
+entry counts, the registers that already decide grant_tready and report
+drops. It was added by an ECO on Release 1.0's routed database, in which
+the counts reach the APB block's read data flops over fourteen new nets.
+
 Memories
 --------
 

@@ -7,9 +7,10 @@ the stage's own corner, with ideal clocks before the tree. Cells count all
 cells of the synthesized netlist up to b01, and the standard cells at the
 stage reached from b05 on.
 
-runs/signoff.csv holds the main figures of the whole sign-off run on the
-release run b16, as written by ``signoff run signoff/uba.toml --record``. The sign-off's record
-check compares later runs with it.
+runs/signoff.csv holds the main figures of the whole sign-off run of each
+configuration, as written by ``signoff run CONFIGURATION --record``: uba from
+the release run b16, and uba_eco1 from the ECO's trial e5. The sign-off's
+record check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +301,69 @@ check compares later runs with it.
      - 8,490.8 (cells only)
      - 60,781
      - backend_sixth_pass.rst
+   * - e1
+     - 45fe796 and cd0a7ce, the ECO's splice on b16's database
+     - splice only; the router stopped on DRT-1231, then kept 10 markers through iteration 64
+     - 
+     - 
+     - 
+     - 
+     - 10 (router)
+     - 
+     - 
+     - eco_queue_level.rst
+   * - e2
+     - 7b42717, level gates at the counters, marker nets routed again
+     - splice only; 29 markers after each of three routes
+     - 
+     - 
+     - 
+     - 
+     - 29 (router)
+     - 
+     - 
+     - eco_queue_level.rst
+   * - e3
+     - 7b42717 with global and detailed routing on M2 to M5
+     - splice only; the router stopped at once (DRT-0155, old guides on M6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_queue_level.rst
+   * - e4
+     - 7b42717 with a free site beside each new cell
+     - splice only; stopped in its second route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco_queue_level.rst
+   * - e5
+     - 26be7a9 (splice as released), then make eco1-all and make signoff-eco1 on b16's build
+     - ECO GDS, the ECO's whole sign-off; fails only on its record check, which had no rows yet; own scripts pass
+     - +36.2 (func, capture)
+     - 0
+     - +8.2 (shift, SS and FF)
+     - 0
+     - 0
+     - 8,496.2 (cells only)
+     - 60,833
+     - eco_queue_level.rst
+   * - b17
+     - 8a9b541, Release 1.1 (make signoff from an empty build folder, started at 6e64b6c, checkout moved to 8a9b541 before the ECO sign-off)
+     - GDS of 1.0 and of the ECO, both sign-offs SIGNOFF PASS; --release run on its build folder
+     - +36.2 (func, capture; 1.0: +36.3)
+     - 0
+     - +8.2 (shift, SS and FF; 1.0: +7.7)
+     - 0
+     - 0
+     - 8,496.2 (cells only)
+     - 60,833
+     - eco_queue_level.rst

@@ -9,63 +9,95 @@ bursts, and hands word-aligned payload to the FEC decoder. It is one flat block
 in ASAP7 with eight SRAM macros, four clocks and three modes (func, shift,
 capture), with full scan and clock gating.
 
-![Routed block, run b16](runs/b16_final.png)
+![Release 1.1, run b17, with the ECO's cells marked](runs/b17_final_eco.png)
 
-The picture is run b16, the release run (`make signoff` from an empty build
-folder at commit 93f9161). The correlator fills the west end, the macros sit
-in facing pairs along the north edge, and the pins are on the south and west
-edges. Its clock tree is in runs/b16_final_clock.png.
+The picture is Release 1.1's final layout from its release run b17 (`make
+signoff` from an empty build folder), with the 52 cells of the QUEUE_LEVEL
+ECO drawn large. The correlator fills the west end, the macros sit in facing
+pairs along the north edge, and the pins are on the south and west edges.
+Release 1.0's layout and clock tree are runs/b16_final.png and
+runs/b16_final_clock.png.
 
 ## Status
 
-The block is signed off. The release run b16, `make signoff` from an empty
-build folder at commit 93f9161, ended with SIGNOFF PASS, and every own script
-that `make signoff` runs after the sign-off passed on the final layout.
-On b16's build folder, `signoff run signoff/uba.toml --release` then passed
-with the release bars (29 checks passed, none open), and a run of its own with
-`--record` wrote runs/signoff.csv. signoff/pending is empty.
+Release 1.1 is signed off. It is Release 1.0 with one late register,
+QUEUE_LEVEL at 0x244, added by an ECO on 1.0's routed database. The release
+run b17, `make signoff` from an empty build folder, rebuilt Release 1.0 and
+signed it off (SIGNOFF PASS, 29 passed, with the figures of b16), then ran
+the ECO and signed off its own configuration, signoff/uba_eco1.toml (SIGNOFF
+PASS, 31 passed), and every own script passed on both final layouts. On b17's
+build folder, `signoff run signoff/uba_eco1.toml --release` then passed with
+the release bars. signoff/pending is empty.
 
-The RTL is frozen as it stands at commit 1ca344a, the last change to any RTL
-file, and with it the outline: die 203.904 x 108.000 um, core 199.584 x
-103.680 um, 53.98% utilization at the floorplan. The floorplan check fails on
-any other die. The bench and the reference model have gained runs since.
+b17 started at commit 6e64b6c. Its checkout was moved to 26be7a9 before the
+ECO's splice and to 8a9b541 before the ECO's sign-off. The commits in between change the
+splice script, the ECO picture rule and runs/signoff.csv, and no input of
+Release 1.0's stages. runs/eco_queue_level.rst, section Release run, gives
+the details. A repeat from an empty build folder at 8a9b541 with no move, b18,
+was started and had not finished when this was written.
+
+Release 1.0's RTL is frozen in the lock as it stands at commit 93f9161, and
+with it the outline: die 203.904 x 108.000 um, core 199.584 x 103.680 um,
+53.98% utilization at the floorplan. The floorplan check fails on any other
+die. Release 1.1 changes the RTL only through the patches in eco/queue_level.
 
 ## Targets and results
 
-Figures from the release run b16 (`make signoff` from an empty build folder
-at commit 93f9161) unless a run is named.
+Figures of Release 1.1 from its release run b17 unless a run is named.
+Release 1.0's figures, from its release run b16, are in
+runs/release_1_0.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b16 |
-| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b16 |
+| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b17 |
+| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b17 |
 | state read to write-back | at most 8 sys_clk cycles | 4 cycles, bound held by an RTL assertion | bench, 1ca344a |
-| sys_clk setup at SS, placed | WNS within 5% of 964.5 ps | +15.4 ps, TNS 0 | b16 place stage |
-| rx_clk setup at SS, placed | WNS within 5% of 1286 ps | +20.2 ps, TNS 0 | b16 place stage |
+| QUEUE_LEVEL | both levels as the interface states | bench run test=queue_level passes; the planted fault in its new logic fails it | signoff bench and faults, b17 |
+| ECO: cells added, moved, removed | own targets: at most 200, 0, 0 | 52 (34 of the change, 18 buffers of the repair rounds), 0, 0 | signoff frozen, b17 |
+| ECO: nets routed again | own target: at most 500 | 105 | signoff frozen, b17 |
+| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged from 1.0's final database | 0 changes each | signoff frozen, b17 |
+| equivalence with the patched RTL | every register proved | 6,599 of 6,599 registers, 175 of 175 outputs | signoff equiv and rtl, b17 |
 | utilization at the floorplan | 54% | 53.98% | r08, 1ca344a |
-| core aspect ratio | about 2:1 | 199.6 x 103.7 um (1.92) | r08, 1ca344a |
-| cells, synthesized netlist | about 50,000 planned | 52,567 logic cells without buffers and ties (55,871 in all), crossing FIFO depth 8 | b16 |
-| cells, final layout | | 60,781 placed standard cells, 8,490.8 um2, 60.0% of the core with the macros | b16 |
-| SLVT share | at most 28% of cells | 1.03% (627 of 60,781 cells, the clock cells) | b16, make slvt-share |
-| clock insertion per fast domain, SS | 350 ps | func 279.8 and 288.5 ps, shift 301.6 and 298.4 ps (sys_clk, rx_clk) | b16, make clock-budget |
-| clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b16, make clock-budget |
-| clock pin slew at TT | 60 ps | 31.7 ps | b16 |
-| setup in every mode at SS | 0 ps | +36.3 ps (func, capture), +399.9 ps (shift) | b16 |
-| hold in every mode at FF and SS | 0 ps | +7.7 ps (worst: shift, SS) | b16 |
-| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.4 ps, worst capacitance 17.3 fF | b16 |
-| static IR drop per rail | 2% | 1.25% (7.9 mV) | b16 |
-| power on the workload | | 72.0 mW, of which 58.5 mW in the SRAMs (estimate) | b16 |
-| router markers, DRC, LVS | none | 0, 0, pass | b16 |
-| signal routing layers | M1 to M7 | M1 to M7 | b16, make layout-check |
-| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b16, make scan-shift |
-| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 200 captures at SS and at FF, 400 fast pulses per domain, 0 in shift, 0 bad | b16, make controller-sim-final |
-| hand-off views read back | | LEF and netlist in OpenROAD, nine Liberty and SDC pairs in OpenSTA, GDS in KLayout: views-check PASS | b16, make views-check |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (own bench alone 86.7% and 90.0%) | signoff mutants, b16 |
-| coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b16 |
+| cells, final layout | | 60,833 placed standard cells, 8,496.2 um2, 60.0% of the core with the macros | b17 |
+| SLVT share | at most 28% of cells | 1.03% (627 of 60,833 cells, the clock cells) | b17, make slvt-share |
+| clock insertion per fast domain, SS | 350 ps | func 280.4 and 288.5 ps, shift 302.5 and 298.4 ps (sys_clk, rx_clk) | b17, make clock-budget |
+| clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b17, make clock-budget |
+| setup in every mode at SS | 0 ps | +36.2 ps (func, capture), +400.3 ps (shift) | b17 |
+| hold in every mode at FF and SS | 0 ps | +8.2 ps (worst: shift, SS and FF) | b17 |
+| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.7 ps, worst capacitance 17.3 fF | b17 |
+| static IR drop per rail | 2% | 1.25% (7.9 mV) | b17 |
+| power on the workload | | 72.0 mW, of which 58.5 mW in the SRAMs (estimate) | b17 |
+| router markers, DRC, LVS | none | 0, 0, pass | b17 |
+| signal routing layers | M1 to M7 | M1 to M7 | b17, make layout-check |
+| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b17, make scan-shift |
+| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | b17, make controller-sim-final |
+| hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | worst setup +52.6 ps, worst hold +5.1 ps (shift, FF) | b17, make views-check |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (own bench alone 86.7% and 90.0%) | signoff mutants, b17 |
+| coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b17 |
 
 ## Closed and open
 
-Closed, with the run that shows it:
+Closed in Release 1.1, with the run that shows it:
+
+- QUEUE_LEVEL (interface note, section Queue levels). The RTL, bench, model
+  and case changes are patches in eco/queue_level, which make applies to a
+  copy in build/eco1/src. The ECO, eco/queue_level/eco.tcl, adds 34 cells to
+  1.0's final database beside their loads and drivers, moves no cell, and
+  routes only the changed nets. Release 1.0's repair rounds and finish then
+  run on it as on 1.0. The record is runs/eco_queue_level.rst (b17, with
+  the trials e1 to e5).
+- The hand-off models and their port-only SDCs. Each mode has a timing model
+  per corner, and its port-only SDC carries the block's insertion as a
+  negative source latency, so every budget reads as the specification's from
+  the clock port. views-check fails below 0 ps at SS or FF. On 1.0 the func
+  SDC read -153.9 ps around the single func model, and the shift SDC -5.25 ns,
+  because that model timed scan_en against sys_clk registers that run on tck
+  in shift. The record is runs/handoff_views.rst.
+- DOMAIN_STATUS bits 2 and 3 at the first access after apb_rst_n are stated
+  in the interface note (section DOMAIN_STATUS after apb_rst_n) and checked in
+  the apb_pulse run, which now catches the last surviving mutant.
+
+Closed in Release 1.0:
 
 - The clock tree of each fast domain is built by script (flow/clock_build.tcl):
   controllers at the mean position of their registers, port and tck trunks
@@ -171,22 +203,33 @@ Seen in runs and in review of the bench:
 - The ECO's router can stop on DRT-1231 at an unchanged pin whose net kept
   its wires (once on b10, at a scan input). The ECO then removes that net's
   wires and routes again, at most three times.
-- The port-only SDCs of the hand-off count port budgets from the clock edge
-  at the port, so around the timing model they read negative slack (b16:
-  -153.9 ps setup and -144.6 ps hold in func at SS). The integration notes
-  say how the top takes the budgets. The -5.25 ns setup that the shift SDC
-  reads around the model at SS was not analysed.
+- The ECO's level gates sit at the counters and their read gates at the read
+  data flops, so fourteen nets cross the block (about 130 to 150 um). Before
+  the repair rounds the new read paths missed setup by 230.5 ps in capture
+  (e5). The capture round then swapped 11 of the new NOR2 gates to LVT and
+  the func round added 17 buffers for slew, after which they close with the
+  block's own worst path (+36.2 ps). A buffer at each counter driving a read
+  side gate would have needed no repair, and was not tried.
+- The ECO's detailed router could not clear markers on V5 and M6 when the new
+  nets' global routes crossed the block on M6 (e1, e2), so their incremental
+  global route is held to M2 to M5.
+- The timing models take no derate, so around a model the inputs read up to
+  54 ps better for setup and 12.6 ps better for hold than on the netlist. The
+  integration notes give the margin to keep.
+- runs/signoff.csv holds the ECO's figures from the trial e5 on b16's
+  database, written before b17 so that b17's record check had rows to compare.
 
 ## Release
 
-Release 1.0 is commit 93f9161. Its release run is b16 (above), and the
-figures of this README are that run's. The two commits after it add the
-runs' records and documents, and change scripts/clock_budget.tcl only so that
-its breakdown names the root buffer as a part of its own; the breakdown per
-part in the specification was printed by that script on b16's database, and
-its totals, skew and verdicts equal those of the release run. Chip integration takes the
-views that `make views` writes to build/uba/views, as the integration notes
-list them. The records are runs/backend_sixth_pass.rst and
+Release 1.1 is commit 8a9b541. Its release run is b17 (above), and the
+figures of this README are that run's. Chip integration takes the views that
+`make signoff` writes to build/eco1/views, as the integration notes list
+them. The ECO changed the netlist, GDS, SPEF and timing models. The LEF, the
+pins and the outline are those of Release 1.0. The record is
+runs/eco_queue_level.rst.
+
+Release 1.0 is commit 93f9161, with its release run b16. Its figures are in
+runs/release_1_0.rst and its records are runs/backend_sixth_pass.rst and
 runs/release_checks.rst.
 
 ## Use
@@ -201,6 +244,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/uba.toml --only lock,design,bench,coverage,mutants`, the
+same with faults on the ECO's patched sources (signoff/uba_eco1.toml), the
 project's four-state and clock-controller simulations, the flow through global
 placement, `signoff run --early` on the globally placed database, and the
 floorplan and scan check (scripts/check_floorplan.tcl), which also fails on any
@@ -215,7 +259,14 @@ Flow stages, each with its checkpoint under build/uba:
     make views-check                               # hand-off views read back as integration would
     make controller-sim-final                      # clock controllers on the routed netlist with SDF at SS and FF
     make layout-check                              # outline, pins, chains and routing layers of the final layout
-    make signoff                                   # every stage and view, then the whole sign-off
+    make signoff                                   # Release 1.0 and the ECO, every stage and view, then both sign-offs
+
+The ECO's steps, each under build/eco1:
+
+    make eco1-source                               # 1.0's sources with the patches of eco/queue_level in build/eco1/src
+    make eco1-synth                                # the patched RTL through 1.0's synthesis script
+    make eco1 eco1-finish eco1-views               # splice, 1.0's repair rounds, finish and views
+    make -f flow/layout.mk BUILD_DIR=build/eco1 views-check   # an own check on the ECO's layout
 
 `NUM_THREADS` (default 8) pins the thread count, so runs repeat exactly. A stage
 runs again only when the content of one of its inputs changes, or the thread
@@ -228,8 +279,9 @@ count does. The hand-off views are listed in the integration notes.
 | rtl | the RTL, one module per file; top module `uba` |
 | views | simulation models of the three SRAM macros, on their LEF pins |
 | tb | the self-checking testbench (ten runs, and four more that count for coverage and mutants), and the formal check of consecutive drift updates |
+| eco | the QUEUE_LEVEL ECO: its patches on 1.0's sources and its script on 1.0's routed database |
 | model | the reference model and the generator of the bench's cases |
-| tests | the project's own simulations; tests/cases holds generated inputs |
+| tests | the project's own simulations; tests/cases holds generated inputs and the planted fault of the ECO |
 | constraints | an SDC for each mode and the clocks shared by all three |
 | flow | Yosys and OpenROAD scripts, one per stage |
 | scripts | the floorplan and scan check, the clock skew and insertion script |
