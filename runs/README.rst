@@ -9,8 +9,9 @@ stage reached from b05 on.
 
 runs/signoff.csv holds the main figures of the whole sign-off run of each
 configuration, as written by ``signoff run CONFIGURATION --record``: uba from
-the release run b16, and uba_eco1 from the ECO's trial e5. The sign-off's
-record check compares later runs with them.
+the release run b16, and uba_eco1 from the ECO's trial e5, which a run on the
+release run b17's build folder wrote again unchanged. The sign-off's record
+check compares later runs with them.
 
 .. list-table::
    :header-rows: 1

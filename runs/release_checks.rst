@@ -215,3 +215,33 @@ Hand-off views). The shift figure was not analysed. At-speed capture on the
 routed block is the sign-off's capture mode: setup +36.3 ps at SS and hold
 +10.0 ps at FF on b16, with the crossing and pclk exceptions listed in the
 integration notes.
+
+Release 1.1 checks on b17
+-------------------------
+
+b17's ``make signoff`` ran the own scripts on both final layouts, Release
+1.0's in build/uba and the ECO's in build/eco1. On the ECO's layout:
+
+::
+
+   clock budget: passed (insertion 350.0 ps, skew 80.0 ps)
+   floorplan check: passed
+   scan-shift: 8 of 8 chains intact, 6584 flops, 953 tck cycles
+   slvt-share: 627 of 60833 standard cells SLVT, 1.03% (limit 28%)
+   four-state: 996 sys_clk and 96 pclk cycles checked, 0 unknown control outputs
+   SS: sys: 200 captures, 400 fast pulses, 0 fast pulses in shift, 1310 of 1310 tck pulses
+   SS: rx: 200 captures, 400 fast pulses, 0 fast pulses in shift, 1310 of 1310 tck pulses
+   FF: sys: 200 captures, 400 fast pulses, 0 fast pulses in shift, 1310 of 1310 tck pulses
+   FF: rx: 200 captures, 400 fast pulses, 0 fast pulses in shift, 1310 of 1310 tck pulses
+   controller-sim-final: PASS (SS FF)
+   views-check: PASS
+
+views-check now reads each mode's own model with that mode's port-only SDC,
+at SS and FF as a bar and at TT for information. On the ECO's layout the
+worst setup slack is +52.6 ps (func and capture, SS, at grant_tready) and the
+worst hold slack +5.1 ps (shift, FF, at apb_rdata[23]).
+
+Then, on b17's build folder, ``signoff run signoff/uba_eco1.toml --release``
+passed with nothing open (SIGNOFF PASS, 31 passed, with lock, equiv, rtl,
+frozen, goals, faults and record among them), and a run of its own with
+``--record`` wrote rows for uba_eco1 in runs/signoff.csv equal to those of e5.

@@ -216,8 +216,10 @@ Seen in runs and in review of the bench:
 - The timing models take no derate, so around a model the inputs read up to
   54 ps better for setup and 12.6 ps better for hold than on the netlist. The
   integration notes give the margin to keep.
-- runs/signoff.csv holds the ECO's figures from the trial e5 on b16's
-  database, written before b17 so that b17's record check had rows to compare.
+- runs/signoff.csv held the ECO's figures from the trial e5 on b16's
+  database when b17's record check read it, since that check needs a row for
+  every figure. A run with `--record` on b17's build folder afterwards wrote
+  the same rows.
 
 ## Release
 
