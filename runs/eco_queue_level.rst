@@ -2,7 +2,8 @@ ECO QUEUE_LEVEL on the routed Release 1.0
 =========================================
 
 Release 1.1 adds the read-only register QUEUE_LEVEL at 0x244 as an ECO on
-Release 1.0's final database (build/uba/6_final.odb of b16, commit 93f9161).
+Release 1.0's final database (build/uba/6_final.odb, as b16 built it at
+commit 93f9161 and b17 rebuilt it).
 Release 1.0's RTL and flow scripts are unchanged, so make rebuilds that
 database first. The RTL, bench, model and case changes are the patches in
 eco/queue_level, which make applies to a copy in build/eco1/src. Release 1.0's
@@ -94,6 +95,11 @@ that the guides of the old nets stay legal. The DRT-1231 stop of e1, e2 and e4
 came from a pin whose net the router ripped up as a neighbour without having
 computed its access points. The script then removes that net's wires and
 routes again, as Release 1.0's ECO stage does.
+
+e5 then went on through Release 1.0's repair rounds, the finish, the views and
+the ECO's sign-off on b16's build folder. Every check passed but the record
+check, which had no rows for the ECO yet, and every own script passed. b17
+gave the same figures.
 
 Repair rounds
 -------------
