@@ -104,3 +104,91 @@ of the routing-layer check, which lie in tests/cases.
      - views of b16 with uba_func_SS.lib copied over uba_func_FF.lib
      - exit 1: clock to output at scan_out[7] 969.5 ps at FF and at SS, with
        setup -4.5 ps and hold -6.8 ps against the FF SDC
+   * - make spare-check
+     - Release 1.1's final layout, which has no spare cells
+     - exit 1: no spare of any of the nine kinds
+   * - make spare-check with SPARE_ODB
+     - a database file that does not exist
+     - exit 1: cannot read the database
+   * - make spare-check with SPARE_ODB
+     - the lattice copy below with the nor2 spares of four neighbouring
+       groups deleted
+     - exit 1: 431 cells farther than 20 um from a nor2 spare, worst
+       29.14 um
+   * - make spare-check with SPARE_ODB
+     - the lattice copy with one more spare, on SDFHx1_ASAP7_75t_R
+     - exit 1: a spare of no kind
+   * - make spare-check with SPARE_ODB
+     - the first 20 MB of the lattice copy's database
+     - exit 1: OpenROAD stops with a segmentation fault while reading, so
+       no cell list is written
+
+Spare-cell check
+----------------
+
+On Release 1.1's final layout the check counts 60,833 placed standard cells,
+finds no spare and fails on every kind:
+
+::
+
+   database build/eco1/6_final.odb
+   excluded 274545 fill, 2831 taps, 0 endcaps, 8 macros, 0 other
+   cells 60833 placed standard cells
+   spares inv 0, nand2 0, nor2 0, aoi 0, oai 0, xor 0, mux 0, buf 0, flop 0
+   groups r 0 spares in 0 groups, c 0 spares in 0 groups, b 0 spares in 0 groups
+   ties 0
+   kind   spares limit_um worst_um  p95_um   over  worst cell
+   inv         0     20.0        -       -  60833  no spare
+   ...
+   flop        0     30.0        -       -  60833  no spare
+   error no spare of kind inv
+   ...
+   error no spare of kind flop
+   log: build/eco1/spare_check.log
+   spare-check: FAIL
+
+With a database that does not exist it stops before OpenROAD reads anything:
+
+::
+
+   database build/eco1/7_spare.odb
+   error cannot read build/eco1/7_spare.odb
+   log: build/eco1/spare_check.log
+   spare-check: FAIL
+
+For a passing case, a scratch copy of the same layout was given spares by odb,
+with legality ignored. A lattice of 13 by 7 base groups (15.35 by 14.81 um
+pitch over the core) holds one spare of each gate kind per group at 0.54 um
+steps, and a lattice of 9 by 5 register groups (22.18 by 20.74 um) one
+DFFHQNx1 each. Every base and register group has a tie cell, and two control
+groups hold one gate each. The check passes:
+
+::
+
+   cells 61744 placed standard cells
+   spares inv 92, nand2 92, nor2 91, aoi 91, oai 91, xor 91, mux 91, buf 91, flop 45
+   groups r 45 spares in 45 groups, c 2 spares in 2 groups, b 728 spares in 91 groups
+   ties 136
+   kind   spares limit_um worst_um  p95_um   over  worst cell
+   inv        92     20.0    15.08   12.64      0  input7943 (BUFx2_ASAP7_75t_R at 48.30 2.29)
+   nand2      92     20.0    15.54   12.68      0  hold8276 (HB2xp67_ASAP7_75t_R at 2.40 2.29)
+   ...
+   buf        91     20.0    18.75   13.03      0  hold8276 (HB2xp67_ASAP7_75t_R at 2.40 2.29)
+   flop       45     30.0    22.29   18.14      0  hold8276 (HB2xp67_ASAP7_75t_R at 2.40 2.29)
+   spare-check: PASS
+
+Deleting the nor2 spares of groups b45, b46, b58 and b59, around (111, 62) um,
+leaves a hole in that kind alone:
+
+::
+
+   spares inv 92, nand2 92, nor2 87, aoi 91, oai 91, xor 91, mux 91, buf 91, flop 45
+   nor2       87     20.0    29.14   13.40    431  _076156_ (AO21x1_ASAP7_75t_R at 111.24 61.16)
+   error 431 cell and kind pairs over the limit
+   spare-check: FAIL
+
+A whole run takes 4 to 8 s, of which reading the database is about 3 s and the
+distance search about 2.4 s. One deleted nor2 spare (b45 alone) still passed,
+with the nor2 worst unchanged at 16.08 um, because the neighbouring groups lie
+within 15.35 um. The check has not run on a layout with the spares of the
+Release 1.2 ECO, which does not exist yet.

@@ -1,5 +1,5 @@
 # OWN CHECKS
-.PHONY: controller-sim controller-sim-final four-state scan-shift slvt-share views-check
+.PHONY: controller-sim controller-sim-final four-state scan-shift slvt-share spare-check views-check
 
 # Scratch folder of the simulations, each script's own under build/ when empty
 TEST_WORK_DIR ?=
@@ -49,3 +49,19 @@ SLVT_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.odb) $(BUILD_DIR)/4_plac
 
 slvt-share:
 	@SLVT_ODB=$(SLVT_ODB) openroad -no_init -no_splash -exit -threads 1 scripts/slvt_share.tcl
+
+# Distance from each placed standard cell of a final layout to its nearest spare of each
+# kind. The verdict is printed here, so that a step that stops early still ends in FAIL.
+SPARE_ODB ?= $(BUILD_DIR)/6_final.odb
+
+spare-check:
+	@{ SPARE_ODB=$(SPARE_ODB) SPARE_CELLS=$(BUILD_DIR)/spare_cells.txt \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_check.tcl && \
+	    python3 scripts/spare_check.py $(BUILD_DIR)/spare_cells.txt; } > $(BUILD_DIR)/spare_check.log 2>&1; \
+	    status=$$?; grep -E '^(database|excluded|cells|spares|groups|ties|kind|inv|nand2|nor2|aoi|oai|xor|mux|buf|flop|error) ' \
+	    $(BUILD_DIR)/spare_check.log; \
+	    if test $$status -eq 0 && test "$$(tail -n 1 $(BUILD_DIR)/spare_check.log)" = "spare-check: PASS"; then \
+	        echo "spare-check: PASS"; \
+	    else \
+	        echo "log: $(BUILD_DIR)/spare_check.log"; echo "spare-check: FAIL"; exit 1; \
+	    fi

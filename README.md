@@ -261,6 +261,7 @@ Flow stages, each with its checkpoint under build/uba:
     make views-check                               # hand-off views read back as integration would
     make controller-sim-final                      # clock controllers on the routed netlist with SDF at SS and FF
     make layout-check                              # outline, pins, chains and routing layers of the final layout
+    make spare-check                               # spares of each kind near every placed cell of a layout with spares (from 1.2)
     make signoff                                   # Release 1.0 and the ECO, every stage and view, then both sign-offs
 
 The ECO's steps, each under build/eco1:
