@@ -177,6 +177,7 @@ include flow/checks.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -669,3 +669,211 @@ with 30 ps and hold with 10 ps. Resistance was not compared and stays as the
 platform gives it. The ECO on the routed block repairs what is left on the
 extracted parasitics, with margins of 10% on slew and capacitance and 10 ps on
 setup and hold.
+
+Spare cells
+-----------
+
+From Release 1.2 the layout carries spare gates and flops, so that a late
+change of a few dozen gates can be made in metal alone, with every base layer
+as signed off. The spares are grouped. Each group holds a set of unconnected
+RVT cells and one or two tie cells, placed together on free sites, and every
+placed standard cell has a group of each kind within reach.
+
+Where changes land
+~~~~~~~~~~~~~~~~~~
+
+Register changes land at the APB register block at the west edge, where the
+address decode, the read-data registers and the pclk and sys_clk request logic
+sit, and in the sys_clk control logic in the middle of the block: the counters
+and pointers of the grant and report queues and the grant tracker. A new
+status or count register needs gates at both. The correlator's datapath in the
+south is wide and regular, and a change there would rarely be a handful of
+gates, so it gets the base groups alone.
+
+We size the spares on two cases.
+
+Case 1 is a change of QUEUE_LEVEL's field sizes, made in metal. It touches the
+same 34 gates that the register's own ECO added: 20 at the APB register block
+and 14 at the queue counters. Each gate is broken down into the spare kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - count
+     - place
+     - spares for each
+   * - OR2 ahead of a read-data flop
+     - 14
+     - APB block
+     - NOR2, INV
+   * - OR5 address match
+     - 1
+     - APB block
+     - 3 NOR2, NAND2, INV
+   * - AND5 index decode
+     - 1
+     - APB block
+     - 3 NAND2, NOR2, INV
+   * - AND2 address bit 2
+     - 1
+     - APB block
+     - NAND2, INV
+   * - NOR2 index decode
+     - 1
+     - APB block
+     - NOR2
+   * - NAND2 index decode
+     - 1
+     - APB block
+     - NAND2
+   * - INV address bit 6
+     - 1
+     - APB block
+     - INV
+   * - NOR2 level gate at a counter flop
+     - 14
+     - queue counters
+     - NOR2
+
+At the APB block this takes 19 NOR2, 18 INV and 6 NAND2, and at the counters
+14 NOR2.
+
+Case 2 adds one sticky status bit in the sys_clk domain. Its flop is set by an
+event, cleared by a write of 1, and reset by the sys reset, and it is read at a
+new index. The next state is three NOR2 on the flop's inverted output (clear,
+event, reset). The clear needs a NAND2 and an INV, the read an AOI (one pair of
+inputs tied) and an INV ahead of the read-data flop, and the index decode 3
+NAND2, a NOR2 and an INV. That is one flop, 4 NOR2, 4 NAND2, 3 INV and one AOI,
+all at the APB block. The flop's clock pin is moved to the nearest sys_clk leaf
+net.
+
+Kinds
+~~~~~
+
+Every group holds one spare of each kind below. The drives are chosen so that a
+spare can drive a net across the block: the x2 and x3 sizes, and the x1 size of
+the four-input complex gates, which is their largest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - reason
+   * - inverter
+     - INVx3
+     - polarity, and half of every AND2 and OR2 made from NAND2 or NOR2
+   * - NAND2
+     - NAND2x2
+     - decodes and ANDs
+   * - NOR2
+     - NOR2x2
+     - ORs, gating of counter bits, next-state logic
+   * - AOI
+     - AOI22x1
+     - an AND-OR of two terms, or a 2:1 mux with an inverter
+   * - OAI
+     - OAI22x1
+     - an OR-AND, such as a set and clear on one flop
+   * - XOR
+     - XOR2x2
+     - compares, parity, and an inversion selected by a signal
+   * - 2:1 mux
+     - AO22x2
+     - a select, with the group's inverter on the select (the kit has no mux cell)
+   * - buffer
+     - BUFx4f
+     - a long or heavily loaded new net
+   * - D flop
+     - DFFHQNx2
+     - a new register bit
+
+Groups
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - where
+     - cells in each group
+     - groups
+   * - register
+     - among the APB registers
+     - the base set, 4 more INV, 4 more NOR2, 2 more NAND2, 1 more AOI, a flop,
+       2 tie cells
+     - 11
+   * - control
+     - among the queue counters and pointers and the grant tracker
+     - the base set, 2 more INV, 4 more NOR2, 1 more NAND2, a flop, 2 tie cells
+     - 12
+   * - base
+     - everywhere else
+     - one of each gate kind, a flop in 22 of 35, one tie cell
+     - 35
+
+A site becomes a register group when 12 or more APB registers lie within
+16 um of it, and a control group when 12 or more of the control registers do.
+This gives 714 spares and 81 tie cells, 795 cells in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - INV
+     - NAND2
+     - NOR2
+     - AOI
+     - OAI
+     - XOR
+     - mux
+     - buffer
+     - flop
+     - tie
+   * - 126
+     - 92
+     - 150
+     - 69
+     - 58
+     - 58
+     - 58
+     - 58
+     - 45
+     - 81
+
+Placement
+~~~~~~~~~
+
+Every placed standard cell must lie within 20 um of a spare of each gate kind,
+and within 30 um of a spare flop, by Manhattan distance between cell centres
+(fill and tap cells are not counted). The group sites are laid out for 16 um,
+which leaves 4 um for the spread of a group when its cells are legalized. They
+start from a diagonal lattice, 16 um between rows and 32 um along a row with
+alternate rows offset by 16 um, whose diamonds cover the plane. Sites on a
+macro are dropped, and the cells that the lattice then leaves uncovered, in
+the channels between macros and along the macros' south edges, get further
+sites in turn, the cell with the fewest possible sites first. A flop goes to
+the fewest sites that keep every cell within 25 um of one.
+
+The sites, types and contents are computed from the start layout's own cell
+map by eco/spare_cells/groups.py, and make spare-check measures the distances
+on the final layout.
+
+Around the APB block's case 1 gates, the groups within 20 um hold 26 INV,
+26 NOR2 and 16 NAND2, against the 21, 23 and 10 that cases 1 and 2 need
+together. Around the 14 level gates, the groups within 20 um hold 18 NOR2.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+- Every spare input, flop clock and data pins included, is held at 0 by a
+  TIELOx1 of its own group, each tie cell serving at most 24 inputs. A metal
+  change cuts an input free of the tie net and connects it. Spare outputs are
+  left open.
+- A spare flop's clock pin is tied, so the clock trees, their skew and their
+  insertion stay as signed off. A change that uses a spare flop connects its
+  clock pin to the nearest leaf net of its domain and measures skew again.
+- Spare flops are plain DFFHQNx2 and are not on the scan chains. A register
+  added with one is not scanned.
+- The fill is placed after the spares and is final, so a later metal-only
+  change keeps every cell and filler in place.

@@ -18,6 +18,9 @@ layers = {
     "controller": 13,
     "wire": 14,
     "eco": 15,
+    "spare_r": 16,
+    "spare_c": 17,
+    "spare_b": 18,
 }
 
 layout = pya.Layout()
@@ -27,7 +30,9 @@ indexes = {kind: layout.layer(number, 0) for kind, number in layers.items()}
 
 # In a picture of an ECO, its cells are the ones drawn large
 with open(boxes) as lines:
-    eco_picture = any(line.startswith("eco ") for line in lines)
+    kinds = {line.split()[0] for line in lines}
+eco_picture = "eco" in kinds
+spare_picture = any(kind.startswith("spare_") for kind in kinds)
 
 die = None
 with open(boxes) as lines:
@@ -45,6 +50,8 @@ with open(boxes) as lines:
         # An ECO's cells are drawn at 2.4 um, so that each one shows at this scale
         if kind == "eco":
             box = box.enlarged(max(0.0, 1.2 - box.width() / 2), max(0.0, 1.2 - box.height() / 2))
+        if kind.startswith("spare_"):
+            box = box.enlarged(max(0.0, 0.8 - box.width() / 2), max(0.0, 0.8 - box.height() / 2))
         if kind == "die":
             die = box
         top.shapes(indexes[kind]).insert(box)
@@ -58,9 +65,13 @@ clock_picture = any(not top.shapes(indexes[kind]).is_empty() for kind in ["trunk
 legend = ["sink", "controller", "trunk", "clock", "gate"] if clock_picture else ["logic", "register", "buffer", "clock", "macro"]
 if eco_picture:
     legend = ["logic", "register", "buffer", "clock", "macro", "eco"]
+labels = {}
+if spare_picture:
+    legend = ["logic", "register", "macro", "spare_r", "spare_c", "spare_b"]
+    labels = {"spare_r": "spares (APB)", "spare_c": "spares (control)", "spare_b": "spares"}
 for kind in legend:
     top.shapes(indexes[kind]).insert(pya.DBox(x, y - swatch, x + 2 * swatch, y + swatch))
-    top.shapes(indexes["legend"]).insert(pya.DText(kind, x + 3 * swatch, y - swatch))
+    top.shapes(indexes["legend"]).insert(pya.DText(labels.get(kind, kind), x + 3 * swatch, y - swatch))
     x += 0.13 * die.width()
 stage = os.path.splitext(os.path.basename(image))[0]
 top.shapes(indexes["legend"]).insert(pya.DText(stage, die.right - 0.15 * die.width(), y - swatch))

@@ -127,4 +127,22 @@ if {[info exists ::env(PICTURE_ECO)]} {
     }
     close $list
 }
+
+# With PICTURE_SPARES set, the spares and their tie cells in the colour of their group's
+# type (register, control, base)
+if {[info exists ::env(PICTURE_SPARES)]} {
+    set list [open $::env(PICTURE_SPARES)]
+    foreach line [split [read $list] \n] {
+        if {$line eq "" || [string match "#*" $line] || [string match "cell\t*" $line]} {
+            continue
+        }
+        set name [lindex [split $line \t] 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_([rcb])} $name match type]} {
+            error "picture: $name is not a spare in the layout"
+        }
+        puts $channel [box_line spare_$type [$inst getBBox]]
+    }
+    close $list
+}
 close $channel

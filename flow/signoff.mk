@@ -1,19 +1,23 @@
 # SIGN-OFF
 # Release 1.0 to GDS, its sign-off and own scripts, then the QUEUE_LEVEL ECO on its
-# final database, the ECO's sign-off and the same scripts on its layout. Release 1.0's
-# checks run in the background while the ECO is built, since the ECO reads only 1.0's
-# final database. All parts run even when one fails, and the target fails if any did.
+# final database and the spare cells on the ECO's, each with its sign-off and the same
+# scripts on its layout. A release's checks run in the background while the next one is
+# built, since each ECO reads only the final database before it. All parts run even when
+# one fails, and the target fails if any did.
 SIGNOFF_SCRIPTS = clock-budget layout-check scan-shift slvt-share four-state controller-sim \
     controller-sim-final views-check
 # Scan shift and the four-state bench run on the routed netlist
 SIGNOFF_NETLISTS = SCAN_NETLIST=$(BUILD_DIR)/6_final.v FOUR_STATE_NETLIST=$(BUILD_DIR)/6_final.v
 
-# The ECO's layout keeps 1.0's floorplan and scan chains
+# The ECOs' layouts keep 1.0's floorplan and scan chains
 ECO1_SCRIPTS = clock-budget layout-check scan-shift slvt-share four-state controller-sim-final views-check
 ECO1_SCRIPT_SETTINGS = BUILD_DIR=$(ECO1_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
     SCAN_REPORT=$(BUILD_DIR)/scan_chains.rpt SCAN_NETLIST=$(ECO1_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO1_DIR)/6_final.v
+ECO2_SCRIPTS = $(ECO1_SCRIPTS) spare-check
+ECO2_SCRIPT_SETTINGS = BUILD_DIR=$(ECO2_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
+    SCAN_REPORT=$(BUILD_DIR)/scan_chains.rpt SCAN_NETLIST=$(ECO2_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO2_DIR)/6_final.v
 
-.PHONY: signoff signoff-uba signoff-eco1 eco1-all
+.PHONY: signoff signoff-uba signoff-eco1 signoff-eco2 eco1-all
 
 # The views are independent OpenROAD runs, four at a time
 signoff: finish
@@ -21,11 +25,17 @@ signoff: finish
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-uba > $(BUILD_DIR)/signoff_uba.log 2>&1 & \
 	uba=$$!; \
-	built=0; \
-	$(MAKE) --no-print-directory eco1-all || built=1; \
+	eco1=""; \
+	if $(MAKE) --no-print-directory eco1-all; then \
+	    $(MAKE) --no-print-directory signoff-eco1 > $(BUILD_DIR)/signoff_eco1.log 2>&1 & \
+	    eco1=$$!; \
+	    $(MAKE) --no-print-directory eco2-all && $(MAKE) --no-print-directory signoff-eco2 || failed=1; \
+	else \
+	    failed=1; \
+	fi; \
 	wait $$uba || failed=1; \
 	cat $(BUILD_DIR)/signoff_uba.log; \
-	if [ $$built -eq 0 ]; then $(MAKE) --no-print-directory signoff-eco1 || failed=1; else failed=1; fi; \
+	if [ -n "$$eco1" ]; then wait $$eco1 || failed=1; cat $(BUILD_DIR)/signoff_eco1.log; else failed=1; fi; \
 	test $$failed -eq 0
 
 signoff-uba:
@@ -38,14 +48,21 @@ signoff-uba:
 
 eco1-all: eco1-source eco1-synth eco1-finish eco1-views eco1-picture
 
-# The ECO's own scripts run beside its sign-off, which they do not read
-signoff-eco1: eco1-all
+# Each ECO's own scripts run beside its sign-off, which they do not read
+define signoff_eco
 	@failed=0; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) > $(ECO1_DIR)/signoff_eco1.log 2>&1 & \
-	run=$$!; \
-	for script in $(ECO1_SCRIPTS); do \
-	    $(MAKE) --no-print-directory -f flow/layout.mk $$script $(ECO1_SCRIPT_SETTINGS) || failed=1; \
+	signoff run signoff/$(DESIGN)_$(1).toml -j $(NUM_THREADS) > $(2)/signoff_$(1).log 2>&1 & \
+	run=$$$$!; \
+	for script in $(3); do \
+	    $(MAKE) --no-print-directory -f flow/layout.mk $$$$script $(4) || failed=1; \
 	done; \
-	wait $$run || failed=1; \
-	cat $(ECO1_DIR)/signoff_eco1.log; \
-	test $$failed -eq 0
+	wait $$$$run || failed=1; \
+	cat $(2)/signoff_$(1).log; \
+	test $$$$failed -eq 0
+endef
+
+signoff-eco1: eco1-all
+	$(call signoff_eco,eco1,$(ECO1_DIR),$(ECO1_SCRIPTS),$(ECO1_SCRIPT_SETTINGS))
+
+signoff-eco2: eco2-all
+	$(call signoff_eco,eco2,$(ECO2_DIR),$(ECO2_SCRIPTS),$(ECO2_SCRIPT_SETTINGS))
