@@ -4,27 +4,48 @@ CI_FLOORPLAN_ODB ?= $(BUILD_DIR)/2_floorplan.odb
 CI_LOG_DIR ?= $(BUILD_DIR)/ci_logs
 CI_STEPS = ci-signoff ci-eco1 ci-tests ci-flow ci-early ci-floorplan
 
+# THREADS
+# The first four steps run together, and ci-early and ci-floorplan take the flow's share
+# when it ends, so no more than 14 threads are asked for on the 15-core build machine.
+# The flow keeps the default of 8 because a stage's hash holds the thread count: its
+# checkpoints are then those of a release build, and a later make in the same folder
+# does not start again from synthesis.
+CI_THREADS_ci-signoff = 2
+CI_THREADS_ci-eco1 = 3
+CI_THREADS_ci-tests = 1
+CI_THREADS_ci-flow = 8
+CI_THREADS_ci-early = 8
+CI_THREADS_ci-floorplan = 1
+
 .PHONY: ci ci-signoff ci-eco1 ci-tests ci-early ci-floorplan
 
+# STEPS SIDE BY SIDE
+# A step's log is its target, and the recipe always succeeds so that the other steps go
+# on. The verdict is kept in a .result file, and a step without a PASS line in it counts
+# as failed.
 ci:
-	@mkdir -p $(CI_LOG_DIR); \
-	passed=0; \
-	failed=0; \
+	@rm -rf $(CI_LOG_DIR); \
+	mkdir -p $(CI_LOG_DIR); \
 	begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step > $(CI_LOG_DIR)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); \
-	        echo "PASS  $$step  $$(( $$(date +%s) - start )) s"; \
-	    else \
-	        failed=$$((failed + 1)); \
-	        echo "FAIL  $$step  $$(( $$(date +%s) - start )) s, $(CI_LOG_DIR)/$$step.log:"; \
-	        tail -n 30 $(CI_LOG_DIR)/$$step.log; \
-	    fi; \
-	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(words $(CI_STEPS)) --output-sync=target \
+	    $(CI_STEPS:%=$(CI_LOG_DIR)/%.log); \
+	passed=$$(cat $(CI_STEPS:%=$(CI_LOG_DIR)/%.result) 2> /dev/null | grep -c '^PASS '); \
 	echo "total  $$(( $$(date +%s) - begin )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	test $$passed -eq $(words $(CI_STEPS))
+
+$(CI_LOG_DIR)/%.log:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* NUM_THREADS=$(CI_THREADS_$*) > $@ 2>&1; then \
+	    echo "PASS  $*  $$(( $$(date +%s) - start )) s" | tee $(CI_LOG_DIR)/$*.result; \
+	else \
+	    echo "FAIL  $*  $$(( $$(date +%s) - start )) s, $@:" | tee $(CI_LOG_DIR)/$*.result; \
+	    tail -n 30 $@; \
+	fi
+
+# ci-early and ci-floorplan read the flow's checkpoint, and run after ci-flow whether it
+# passed or not
+$(CI_LOG_DIR)/ci-early.log $(CI_LOG_DIR)/ci-floorplan.log: $(filter $(CI_LOG_DIR)/ci-flow.log,$(CI_STEPS:%=$(CI_LOG_DIR)/%.log))
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
@@ -34,7 +55,10 @@ ci-eco1: eco1-source
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults \
 	    --out $(BUILD_DIR)/signoff_ci_eco1
 
-ci-tests: four-state controller-sim
+# One simulation after the other, since the step has a single thread
+ci-tests:
+	@$(MAKE) --no-print-directory four-state
+	@$(MAKE) --no-print-directory controller-sim
 
 ci-early:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(CI_PLACED_ODB) --out $(BUILD_DIR)/signoff_early
