@@ -252,6 +252,31 @@ placement, `signoff run --early` on the globally placed database, and the
 floorplan and scan check (scripts/check_floorplan.tcl), which also fails on any
 die other than the frozen outline.
 
+The two sign-off steps and the simulations run beside the flow, and the early
+run and the floorplan check start together when the flow has ended, since both
+read build/uba/4_1_global.odb. Each step has its own thread count, set in
+flow/ci.mk, and no more than 14 threads are asked for at once on the 15-core
+build machine. A `NUM_THREADS` given to `make ci` has no effect. The flow keeps
+the default of 8 threads, so its checkpoints are those of a release build.
+
+| step | starts | threads | seconds |
+|---|---|---|---|
+| ci-signoff | at once | 2 | 370 |
+| ci-eco1 | at once | 3 | 308 |
+| ci-tests | at once | 1 | 16 |
+| ci-flow | at once | 8 | 852 |
+| ci-early | after ci-flow | 8 | 107 |
+| ci-floorplan | after ci-flow | 1 | 2 |
+
+The seconds are from one run of `.ci/run` on a clean clone of e07b96a, on a
+machine shared with other runs, which took 959 s in all. The flow and the early
+run after it make up the total.
+
+Every step runs even when another fails. Its log is build/uba/ci_logs/STEP.log,
+and `make ci` prints a PASS or FAIL line with the step's seconds, the last 30
+lines of the log of a step that failed, the total time and the count of steps
+passed and failed. It exits non-zero if any step failed.
+
 Flow stages, each with its checkpoint under build/uba:
 
     make synth floorplan pdn global-place place    # through detailed placement
