@@ -24,12 +24,12 @@ $(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/splice.hash
 eco2-finish: $(ECO2_DIR)/6_final.gds
 
 $(ECO2_DIR)/finish.hash: $(ECO2_DIR)/6_eco.odb FORCE
-	@{ sha256sum flow/finish.tcl flow/check_supply.tcl $(STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new
+	@{ sha256sum eco/spare_cells/finish.tcl flow/finish.tcl flow/check_supply.tcl $(STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/finish.hash
-	@echo "eco2 finish: flow/finish.tcl"
-	@env BUILD_DIR=$(ECO2_DIR) $(OPENROAD) flow/finish.tcl > $(ECO2_DIR)/finish.log 2>&1 || \
+	@echo "eco2 finish: eco/spare_cells/finish.tcl"
+	@env BUILD_DIR=$(ECO2_DIR) $(OPENROAD) eco/spare_cells/finish.tcl > $(ECO2_DIR)/finish.log 2>&1 || \
 	    { tail -n 30 $(ECO2_DIR)/finish.log; exit 1; }
 	@tail -n 2 $(ECO2_DIR)/finish.rpt
 

@@ -45,7 +45,7 @@ with open(boxes) as lines:
             continue
         box = pya.DBox(*map(float, coordinates))
         # Clock cells are a few sites wide, so they are drawn at 1.6 um at least
-        if kind in ("trunk", "clock", "gate", "controller") and not eco_picture:
+        if kind in ("trunk", "clock", "gate", "controller") and not eco_picture and not spare_picture:
             box = box.enlarged(max(0.0, 0.8 - box.width() / 2), max(0.0, 0.8 - box.height() / 2))
         # An ECO's cells are drawn at 2.4 um, so that each one shows at this scale
         if kind == "eco":
@@ -66,13 +66,15 @@ legend = ["sink", "controller", "trunk", "clock", "gate"] if clock_picture else 
 if eco_picture:
     legend = ["logic", "register", "buffer", "clock", "macro", "eco"]
 labels = {}
+step = 0.13
 if spare_picture:
-    legend = ["logic", "register", "macro", "spare_r", "spare_c", "spare_b"]
-    labels = {"spare_r": "spares (APB)", "spare_c": "spares (control)", "spare_b": "spares"}
+    legend = ["macro", "spare_r", "spare_c", "spare_b"]
+    labels = {"spare_r": "APB spares", "spare_c": "control spares", "spare_b": "base spares"}
+    step = 0.19
 for kind in legend:
     top.shapes(indexes[kind]).insert(pya.DBox(x, y - swatch, x + 2 * swatch, y + swatch))
     top.shapes(indexes["legend"]).insert(pya.DText(labels.get(kind, kind), x + 3 * swatch, y - swatch))
-    x += 0.13 * die.width()
+    x += step * die.width()
 stage = os.path.splitext(os.path.basename(image))[0]
 top.shapes(indexes["legend"]).insert(pya.DText(stage, die.right - 0.15 * die.width(), y - swatch))
 
