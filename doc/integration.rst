@@ -421,6 +421,72 @@ What the top keeps or changes
   inputs when they are timed on a model, since its setup and hold arcs carry no
   OCV, or time them on the netlist with the flat SDC and the SPEF.
 
+Spare cells
+-----------
+
+From Release 1.2 the layout carries 714 spare cells in 58 groups, each group
+with its own TIELOx1 tie cells (81 in all), so that a late change of a few
+dozen gates can be made in metal alone. The specification, section Spare
+cells, gives their derivation. Every spare is RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - inverter
+     - INVx3
+     - 126
+   * - NAND2
+     - NAND2x2
+     - 92
+   * - NOR2
+     - NOR2x2
+     - 150
+   * - AOI
+     - AOI22x1
+     - 69
+   * - OAI
+     - OAI22x1
+     - 58
+   * - XOR
+     - XOR2x2
+     - 58
+   * - 2:1 mux
+     - AO22x2
+     - 58
+   * - buffer
+     - BUFx4f
+     - 58
+   * - D flop
+     - DFFHQNx2
+     - 45
+
+A spare is named spare_GROUP_KIND_N (for example spare_r20_nor2_3), and its
+group's tie cells spare_GROUP_tieN, driving the nets spare_GROUP_zeroN. The
+group's letter gives its type: r for the 11 groups among the APB registers,
+c for the 12 among the queue counters and pointers and the grant tracker, and
+b for the 35 base groups elsewhere. Every placed standard cell lies within
+20 um of a spare of each gate kind and within 30 um of a spare flop.
+
+- Every spare input is tied to 0 by a tie cell of its own group, the flops'
+  clock and data pins included. Outputs are open.
+- A spare flop's clock pin stays tied, so the clock trees, their skew and
+  their insertion are as signed off. A change that uses a spare flop connects
+  its clock pin to the nearest leaf net of its domain and measures skew again.
+- Spare flops are not on the scan chains, and a register made from one is
+  not scanned.
+- The fill was placed after the spares and is final.
+
+A metal-only change cuts the chosen spares' inputs free of their tie nets,
+connects them and their outputs with new wires, and leaves every cell and
+filler in place. The spares are marked do-not-touch in the database, so that
+repair does not resize or remove them, and their outputs are left unloaded
+until they are used. The netlist, SPEF and timing models carry the spares as
+unconnected cells, which add only their leakage and the small load of the tie
+nets.
+
 Memories
 --------
 

@@ -52,13 +52,13 @@ eco1-all: eco1-source eco1-synth eco1-finish eco1-views eco1-picture
 define signoff_eco
 	@failed=0; \
 	signoff run signoff/$(DESIGN)_$(1).toml -j $(NUM_THREADS) > $(2)/signoff_$(1).log 2>&1 & \
-	run=$$$$!; \
+	run=$$!; \
 	for script in $(3); do \
-	    $(MAKE) --no-print-directory -f flow/layout.mk $$$$script $(4) || failed=1; \
+	    $(MAKE) --no-print-directory -f flow/layout.mk $$script $(4) || failed=1; \
 	done; \
-	wait $$$$run || failed=1; \
+	wait $$run || failed=1; \
 	cat $(2)/signoff_$(1).log; \
-	test $$$$failed -eq 0
+	test $$failed -eq 0
 endef
 
 signoff-eco1: eco1-all

@@ -272,19 +272,24 @@ if {[info exists ::env(ROUTED_DEF)]} {
 }
 
 # SCAN
-# The controllers' own flops stay off the chains and may keep plain flops
+# The controllers' own flops stay off the chains and may keep plain flops. So do the spare
+# flops, which are not scanned (specification, Spare cells).
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         lappend scan_flops $inst
+    } elseif {[string match DFFHQN* $master] && [regexp {^spare_[rcb][0-9]+_flop_[0-9]+$} [$inst getName]]} {
+        incr spare_flops
     } elseif {[string match DFFHQN* $master] && ![string match u_*_clock.* [$inst getName]]} {
         incr plain_flops
     }
 }
 figure scan_flops [llength $scan_flops]
 figure plain_flops $plain_flops
+figure spare_flops $spare_flops
 if {[llength $scan_flops] == 0 || $plain_flops > 0} {
     miss "$plain_flops functional flops are not scan flops"
 }
