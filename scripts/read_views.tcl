@@ -132,6 +132,44 @@ proc worst_arc {arcs {pins *}} {
     return $worst
 }
 
+# Worst slack of each port kind, as a dict kind -> {slack port}, with an empty value where
+# no path was timed
+proc port_kind_slacks {inputs outputs} {
+    set figures {}
+    foreach {kind delay side ports} [list "input setup" max -from $inputs "input hold" min -from $inputs \
+            "output setup" max -to $outputs "output hold" min -to $outputs] {
+        set worst {}
+        foreach path_end [find_timing_paths $side $ports -path_delay $delay -group_path_count 1] {
+            if {[$path_end is_unconstrained]} {
+                continue
+            }
+            set slack [sta::time_sta_ui [$path_end slack]]
+            set point [expr {$side eq "-from" ? "startpoint" : "endpoint"}]
+            if {$worst eq {} || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path_end $point]]]
+            }
+        }
+        dict set figures $kind $worst
+    }
+    return $figures
+}
+
+# Data ports of the block that both the netlist and the model time. In func and capture
+# the netlist holds scan_en low by case analysis, while the model was written with the
+# scan pins free, so the scan ports are left out there.
+proc timed_ports {direction mode} {
+    set ports {}
+    foreach port [get_ports -filter "direction == $direction"] {
+        set name [get_full_name $port]
+        if {[sta::is_clock_src [sta::get_port_pin $port]]
+                || ($mode ne "shift" && [string match scan_* $name])} {
+            continue
+        }
+        lappend ports $port
+    }
+    return $ports
+}
+
 switch -glob $step {
     layout {
         # LEF AS A MACRO
@@ -269,6 +307,47 @@ switch -glob $step {
         set problem [first_problem $output]
         report_check [expr {$problem eq ""}] "sdc $mode on netlist" \
             "[regexp -all -line {WARNING|ERROR|Warning|Error} $output] messages, [llength [all_clocks]] clocks $problem"
+    }
+    block_* {
+        # THE BLOCK'S OWN TIMING
+        # Netlist and SPEF with the mode's SDC at one corner, read as in the OpenROAD run that
+        # writes the model: in func the scan pins stay free, because OpenSTA passes no edge
+        # through a clock gate held open by case analysis. The worst slack of each port kind
+        # is what the model of the same mode and corner is held to.
+        lassign [split $step _] -> corner mode
+        set label "netlist $mode $corner"
+        read_kit_libs $corner
+        read_kit_lefs
+        read_verilog $views/$design.v
+        link_design $design
+        set output [quiet_run {read_spef $views/$design.spef}]
+        report_check [expr {[first_problem $output] eq ""}] "$label spef" "$views/$design.spef [first_problem $output]"
+        set ::clock_tree_built 1
+        if {$mode eq "func"} {
+            set ::flow_scan_free 1
+        }
+        set output [quiet_run {read_sdc constraints/${design}_$mode.sdc}]
+        report_check [expr {[first_problem $output] eq ""}] "$label sdc" "constraints/${design}_$mode.sdc [first_problem $output]"
+
+        # Crossings without a common period are bounded by their max delays, so the
+        # timer's notes on them are only counted
+        set output [quiet_run {set figures [port_kind_slacks [timed_ports input $mode] [timed_ports output $mode]]}]
+        if {[regexp {ERROR} $output]} {
+            report_check 0 "$label port timing" [first_problem $output]
+            finish
+        }
+        puts [format "info  %-28s %d messages, first: %s" "$label messages" \
+            [regexp -all -line {WARNING|Warning} $output] [first_problem $output]]
+        dict for {kind worst} $figures {
+            if {$worst eq {}} {
+                report_check 0 "$label $kind" "no path"
+            } else {
+                puts [format "info  %-28s %.1f ps at %s" "$label $kind" {*}$worst]
+            }
+        }
+        set channel [open $work/block_${mode}_$corner.txt w]
+        puts $channel $figures
+        close $channel
     }
     lib_* {
         # LIBERTY AND SDC AROUND AN INSTANCE
@@ -421,6 +500,34 @@ switch -glob $step {
             } else {
                 report_check $met "$label $check slack" $detail
             }
+        }
+
+        # Each port kind against the netlist with its SPEF. The model may read worse, never
+        # better by more than 1 ps.
+        set block_file $work/block_${mode}_$corner.txt
+        if {![file exists $block_file]} {
+            report_check 0 "$label against netlist" "no $block_file"
+            finish
+        }
+        set channel [open $block_file]
+        set netlist [read $channel]
+        close $channel
+        set output [quiet_run {set model [port_kind_slacks [timed_ports input $mode] [timed_ports output $mode]]}]
+        if {[first_problem $output] ne ""} {
+            report_check 0 "$label port timing" [first_problem $output]
+            finish
+        }
+        foreach kind {"input setup" "input hold" "output setup" "output hold"} {
+            set block [expr {[dict exists $netlist $kind] ? [dict get $netlist $kind] : {}}]
+            set wrapped [dict get $model $kind]
+            if {$block eq {} || $wrapped eq {}} {
+                report_check 0 "$label $kind" "netlist: [expr {$block eq {} ? "no path" : $block}], model: [expr {$wrapped eq {} ? "no path" : $wrapped}]"
+                continue
+            }
+            lassign $block block_slack block_port
+            lassign $wrapped model_slack model_port
+            report_check [expr {$model_slack <= $block_slack + 1.0}] "$label $kind" \
+                [format "netlist %.1f ps at %s, model %.1f ps at %s" $block_slack $block_port $model_slack $model_port]
         }
     }
     default {
