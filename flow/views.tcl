@@ -40,6 +40,86 @@ proc read_mode_sdc {file} {
     }
 }
 
+# Setup and hold arcs of a Liberty model, as a dict pin -> related clock pin -> setup|hold
+proc model_checks {file} {
+    set checks {}
+    set pin ""
+    set related ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+        } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {timing_type\s*:\s*(setup|hold)_} $line -> kind]} {
+            dict set checks $pin $related $kind 1
+        }
+    }
+    close $channel
+    return $checks
+}
+
+# A check arc as write_timing_model counts it: data delay against the capture clock's
+# insertion, plus the register's setup or hold time. Both count from the first load of
+# their port, which leaves out the port drivers, because the top adds its own. The
+# clock driver is taken out at its late delay for both checks, since the top drives the
+# model's single pin capacitance, the late one.
+proc check_arc {path_end clock_load} {
+    set start [get_property [lindex [get_property $path_end points] 1] arrival]
+    set data [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $start}]
+    set margin [sta::time_sta_ui [$path_end margin]]
+    set edge [sta::vertex_worst_arrival_path_rf [lindex [$clock_load vertices] 0] rise max]
+    set clock [sta::time_sta_ui [expr {[$path_end target_clk_delay] - [$edge arrival]
+        + [[$path_end target_clk] time rise]}]]
+    if {[$path_end min_max] eq "max"} {
+        return [expr {$data - $clock + $margin}]
+    }
+    return [expr {$clock - $data + $margin}]
+}
+
+# Check arcs of the worst paths, as a dict {pin clock_pin kind endpoint} -> ps
+proc path_arcs {worst_ends clock_loads} {
+    set arcs {}
+    dict for {key endpoints} $worst_ends {
+        lassign $key port clock_pin
+        set endpoints [lsort -unique $endpoints]
+        set clock_load [dict get $clock_loads $clock_pin]
+        foreach path_end [find_timing_paths -from $port -to $endpoints -path_delay min_max \
+                -group_path_count [expr {2 * [llength $endpoints]}] -endpoint_path_count 1] {
+            set kind [expr {[$path_end min_max] eq "max" ? "setup" : "hold"}]
+            dict set arcs [list [get_full_name $port] $clock_pin $kind [get_full_name [get_property $path_end endpoint]]] \
+                [check_arc $path_end $clock_load]
+        }
+    }
+    return $arcs
+}
+
+# Copy of a model whose setup and hold constraints are raised by a dict
+# pin -> setup|hold -> clock pin -> ps
+proc write_raised_model {raw_file model_file raises note} {
+    set input [open $raw_file]
+    set output [open $model_file w]
+    set pin ""
+    set related ""
+    set kind ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+            set kind ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set kind ""
+        } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+            set kind [expr {[regexp {^(setup|hold)_} $type -> kind] ? $kind : ""}]
+        } elseif {$kind ne "" && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail]} {
+            set raise [dict get $raises $pin $kind $related]
+            set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value + $raise}]}] ,]$tail
+        } elseif {[regexp {^(\s*comment\s*:\s*)""} $line -> head]} {
+            set line "$head\"$note\";"
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
 # The port-only SDC of one mode and corner goes with the timing model. The model's arcs
 # run from the clock port and carry the block's insertion, while the budgets count from
 # the clock at a reference register. Every port delay is therefore counted from the
@@ -120,11 +200,98 @@ switch $view {
         set ::views_no_driver 1
         read_mode_sdc constraints/${design}_$mode.sdc
         read_spef $build_dir/6_final.spef
+        set raw_dir $build_dir/views_underated
+        file mkdir $raw_dir
         write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
-            $out_dir/${design}_${mode}_$corner.lib
+            $raw_dir/${design}_${mode}_$corner.lib
 
-        # Reference arrivals, early and late, at the register that the flat SDC's port
-        # budgets count from
+        # CHECK ARCS
+        # write_timing_model sets the derates aside, so its setup and hold arcs carry no OCV
+        # and the SRAMs lose their further 10%. It also counts from ports without drivers,
+        # so the slower edges that the drivers give are missing too. Each arc is raised by
+        # the difference, on the worst path from its pin to its clock, between the block as
+        # the sign-off times it and the model's own conditions.
+        set clocks {}
+        set clock_loads {}
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                set name [get_full_name $source]
+                set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+                if {[llength $loads] != 1} {
+                    error "clock port $name drives [llength $loads] pins, one expected"
+                }
+                dict set clocks $name $clock
+                dict set clock_loads $name $loads
+            }
+        }
+        set checks [model_checks $raw_dir/${design}_${mode}_$corner.lib]
+        set worst_ends {}
+        foreach port [get_ports -filter "direction == input"] {
+            set pin [get_full_name $port]
+            if {![dict exists $checks $pin]} {
+                continue
+            }
+            foreach clock_pin [dict keys [dict get $checks $pin]] {
+                foreach path_end [find_timing_paths -from $port -to [dict get $clocks $clock_pin] \
+                        -path_delay min_max -group_path_count 1] {
+                    if {![$path_end is_unconstrained]} {
+                        dict lappend worst_ends [list $port $clock_pin] [get_property $path_end endpoint]
+                    }
+                }
+            }
+        }
+
+        # The same paths, first as the model was written, then as the sign-off times them
+        unset_timing_derate
+        set model_arcs [path_arcs $worst_ends $clock_loads]
+
+        # The block's derates and port drivers, from its flat SDC
+        set channel [open $out_dir/${design}_${mode}_flat.sdc]
+        foreach line [split [string map [list "\\\n" " "] [read $channel]] \n] {
+            if {[regexp {^set_(timing_derate|driving_cell) } $line]} {
+                eval $line
+            }
+        }
+        close $channel
+        set block_arcs [path_arcs $worst_ends $clock_loads]
+
+        # The largest difference over an arc's worst paths raises it. An arc whose paths the
+        # SDC leaves untimed, such as scan_en to sys_clk hold in func, takes the largest raise
+        # of its pin and kind, or else of the model.
+        set raises {}
+        set largest {setup {0 none} hold {0 none}}
+        dict for {key arc} $block_arcs {
+            lassign $key pin clock_pin kind
+            if {![dict exists $model_arcs $key]} {
+                error "no path from $pin to [lindex $key 3] without the block's derates and drivers"
+            }
+            set raise [expr {max(0.0, $arc - [dict get $model_arcs $key])}]
+            if {![dict exists $raises $pin $kind $clock_pin] || $raise > [dict get $raises $pin $kind $clock_pin]} {
+                dict set raises $pin $kind $clock_pin $raise
+            }
+            if {$raise > [lindex [dict get $largest $kind] 0]} {
+                dict set largest $kind [list $raise $pin]
+            }
+        }
+        set untimed 0
+        dict for {pin by_clock} $checks {
+            dict for {clock_pin kinds} $by_clock {
+                foreach kind [dict keys $kinds] {
+                    if {[dict exists $raises $pin $kind $clock_pin]} {
+                        continue
+                    }
+                    set raise [lindex [dict get $largest $kind] 0]
+                    if {[dict exists $raises $pin $kind]} {
+                        set raise [tcl::mathfunc::max {*}[dict values [dict get $raises $pin $kind]]]
+                    }
+                    dict set raises $pin $kind $clock_pin $raise
+                    incr untimed
+                }
+            }
+        }
+
+        # Reference arrivals, early and late, with the block's derates and drivers, at the
+        # register that the port budgets count from
         set latencies {}
         foreach clock [all_clocks] {
             set name [get_property $clock name]
@@ -140,11 +307,28 @@ switch $view {
             }
             lappend latencies $name {*}$arrivals
         }
+
+        # One delay table serves the late and the early clock-to-output, so those arcs keep
+        # the underated delay and take their OCV from the port-only SDC's 5% each way, as on
+        # the netlist. An SRAM on such a path would need its further 10% on one side only.
+        foreach port [get_ports -filter "direction == output"] {
+            foreach cell [get_fanin -to $port -flat -only_cells -startpoints_only] {
+                if {[get_property [get_property $cell liberty_cell] name] in $macro_names} {
+                    error "[get_full_name $cell] starts a path to [get_full_name $port], and its clock-to-output arc can't carry the SRAM's derate"
+                }
+            }
+        }
+        write_raised_model $raw_dir/${design}_${mode}_$corner.lib $out_dir/${design}_${mode}_$corner.lib $raises \
+            "setup and hold arcs include the block derates, clock-to-output arcs take theirs from the port-only SDC"
         write_port_sdc $out_dir/${design}_${mode}_flat.sdc $out_dir/${design}_${mode}_$corner.sdc $latencies
         puts "views: $mode model and port SDC at $corner, reference early and late arrivals (ps):"
         foreach {clock early late} $latencies {
             puts [format "views:   %-8s %7.1f %7.1f" $clock $early $late]
         }
+        dict for {kind worst} $largest {
+            puts [format "views: %s arcs raised by up to %.1f ps, at %s" $kind {*}$worst]
+        }
+        puts "views: $untimed arcs untimed on the netlist, raised by the largest of their pin or of the model"
     }
     sdc {
         set mode $::env(VIEW_MODE)
