@@ -227,17 +227,50 @@ the layout flow does, because OpenSTA passes no edge through a clock gate whose
 enable is held high by case analysis.
 
 The arcs run from the clock port, so they contain the block's clock insertion.
-Each clock pin also carries min and max clock tree paths. Note that
-write_timing_model takes no derate into the arcs. With the derates removed
-before writing, the SS model of Release 1.0 came out the same byte for byte.
-Around the model, OpenSTA applies the SDC's 5% to the clock-to-output arcs,
-but not to the setup and hold arcs, and the SRAMs' further 10% is lost. Every
-arc that starts or ends at an SRAM rests on the typical-only SRAM models and is
-an estimate.
+Each clock pin also carries min and max clock tree paths. Every arc that starts
+or ends at an SRAM rests on the typical-only SRAM models and is an estimate.
 
 The fast models carry fast delays. In func, the clock-to-output arc at
 scan_out[7] at its largest load is 969.5 ps at SS, 678.8 ps at TT and 519.3 ps
 at FF, and views-check compares that arc between SS and FF in every mode.
+
+Derates in the models
+~~~~~~~~~~~~~~~~~~~~~
+
+write_timing_model sets the SDC's derates aside while it writes, and it counts
+from ports without drivers. Around the model OpenSTA applies the port-only SDC's
+5% to the clock-to-output arcs, but not to the setup and hold arcs, so these
+are raised after writing:
+
+- For each input pin and clock, the worst setup and hold paths are found on the
+  netlist with its SPEF.
+- Each path's arc is taken twice, once as the model was written (no derate, no
+  drivers) and once as the sign-off times the block (5% each way, the SRAMs'
+  further 10%, BUFx2 and BUFx4 at the ports).
+- The difference is added to every setup or hold constraint of that pin and
+  clock, and never taken off.
+
+The arc of a path counts from the first load of its data port and of its clock
+port, so the drivers themselves stay out of it, and the top adds its own once.
+The model's arc is at least the underated arc of the worst path, so the raised
+arc is never less than the block's arc on that path. A few arcs have no timed
+path on the netlist, because the SDC leaves them untimed (scan_en against
+sys_clk for hold in func). They take the largest raise of their pin. On b17 at
+SS the raises reach 51.4 ps for setup and 36.2 ps for hold at the APB address
+inputs in shift and capture, and 134.6 ps and 56.4 ps at scan_en in func, whose
+path to the sys_clk registers runs through about 2.4 ns of buffers.
+
+The clock-to-output arcs keep the delay that write_timing_model gives them.
+One Liberty table serves both the late and the early check, so a raise for the
+late side would make the early side optimistic by as much. These arcs take
+their OCV from the port-only SDC instead, whose 5% applies to them late and
+early as it does to every cell and net on the netlist. No SRAM starts a path to
+an output, so the SRAMs' further 10% has nothing to add there. The view stops
+if a later netlist puts an SRAM on such a path.
+
+Each model's Liberty comment says which arcs carry the derates. The model as
+write_timing_model wrote it is kept beside the views, in the build folder's
+views_underated.
 
 Port-only SDCs
 ~~~~~~~~~~~~~~
@@ -255,16 +288,16 @@ ahead of that edge by the reference register's arrival:
   that the flat SDC gives it.
 
 The arrivals are taken at each mode's and corner's own reference register, in
-the OpenROAD run that writes the model. Everything else is the flat SDC, without the
+the OpenROAD run that writes the model, with the block's derates and port
+drivers as the sign-off reads them. Everything else is the flat SDC, without the
 case analysis on the controllers' select pins, which follows from the ports,
 and without the SRAM derates, since no SRAM is left around the model.
 
-The table gives Release 1.0's arrivals. Release 1.1's SDCs carry their own,
-measured on the ECO's layout in the same way. In func at SS its sys_clk
-arrivals are 206.7 and 241.5 ps (b17), and those of rx_clk, pclk and tck
-are the same as on 1.0.
+The table gives Release 1.1's arrivals (b17). The SDCs first handed off with
+Releases 1.0 and 1.1 took them without the port drivers, 7.5 to 10.7 ps
+earlier in func at SS.
 
-.. list-table:: Reference arrivals on Release 1.0, early and late (ps)
+.. list-table:: Reference arrivals on Release 1.1, early and late (ps)
    :header-rows: 1
 
    * - mode
@@ -274,58 +307,58 @@ are the same as on 1.0.
      - FF
    * - func
      - sys_clk
-     - 206.2, 240.9
-     - 166.6, 194.2
-     - 146.2, 169.7
+     - 214.7, 252.1
+     - 172.4, 201.3
+     - 149.8, 175.7
    * - func
      - rx_clk
-     - 220.5, 255.5
-     - 177.5, 205.1
-     - 154.6, 179.7
+     - 228.5, 266.2
+     - 181.9, 212.4
+     - 158.4, 184.6
    * - func
      - pclk
-     - 201.6, 232.1
-     - 155.2, 178.2
-     - 128.8, 147.8
+     - 209.2, 242.3
+     - 160.0, 184.6
+     - 132.5, 152.6
    * - func
      - tck
-     - 87.8, 100.0
-     - 74.2, 84.6
-     - 67.0, 76.5
+     - 95.3, 110.0
+     - 78.9, 90.9
+     - 70.6, 81.2
    * - shift
      - sys_clk
-     - 48.1, 54.7
-     - 40.1, 45.7
-     - 35.9, 40.9
+     - 56.5, 65.8
+     - 45.7, 52.8
+     - 40.1, 46.2
    * - shift
      - rx_clk
-     - 65.3, 74.4
-     - 53.5, 61.0
-     - 47.4, 54.1
+     - 73.3, 85.1
+     - 58.6, 67.7
+     - 51.3, 59.0
    * - shift
      - tck
-     - 227.1, 264.6
-     - 184.9, 215.9
-     - 164.0, 189.9
+     - 235.2, 274.9
+     - 191.5, 221.0
+     - 168.0, 194.9
    * - capture
      - sys_clk
-     - 206.2, 240.9
-     - 166.6, 194.2
-     - 146.2, 169.7
+     - 214.7, 252.1
+     - 172.4, 201.3
+     - 149.8, 175.7
    * - capture
      - rx_clk
-     - 220.5, 255.5
-     - 177.5, 205.1
-     - 154.6, 179.7
+     - 228.5, 266.2
+     - 181.9, 212.4
+     - 158.4, 184.6
    * - capture
      - tck
-     - 204.6, 234.6
-     - 157.6, 180.2
-     - 131.5, 150.1
+     - 212.2, 244.9
+     - 162.6, 186.8
+     - 135.3, 154.9
 
 For example, grant_tdata must arrive at most 480 ps after the reference
-register's clock. For the setup check at SS, the early latency of -240.9 ps puts
-the model's sys_clk pin 240.9 ps ahead of the edge that the 480 ps count from.
+register's clock. For the setup check at SS, the early latency of -252.1 ps puts
+the model's sys_clk pin 252.1 ps ahead of the edge that the 480 ps count from.
 The model's setup arc counts from that pin, as the netlist counts the budget
 from the late arrival at the reference register.
 
@@ -344,12 +377,14 @@ views-check reads every model around an instance with its own port-only SDC.
 It fails unless the worst setup and hold slack are 0 or more at SS and at FF,
 and it only prints them at TT.
 
-We read each model with its port-only SDC, and the netlist with the flat SDC
-and the SPEF, in the same OpenSTA, and took the worst slack over the ports of
-each kind. In func and capture the scan ports are left out, because the
-netlist was read with scan_en free, as in the layout flow.
+It also times the netlist with the SPEF and the mode's SDC at each corner, in
+func with scan_mode and scan_en free as the models are written, and takes the
+worst slack over the ports of each kind, both around the model and on the
+netlist. In func and capture the scan ports are left out, since the netlist
+holds scan_en there and the model's scan arcs stay. The check fails wherever a
+model reads a kind more than 1 ps better than the netlist.
 
-.. list-table:: Worst slack at the ports on Release 1.0, netlist and model (ps)
+.. list-table:: Worst slack at the ports on Release 1.1, netlist and model (ps)
    :header-rows: 1
 
    * - mode
@@ -360,46 +395,65 @@ netlist was read with scan_en free, as in the layout flow.
      - output hold
    * - func
      - SS
-     - 50.7, 90.0
-     - 54.1, 64.1
-     - 92.4, 52.3
-     - 123.3, 111.4
+     - 45.2, 44.6
+     - 54.1, 48.6
+     - 92.9, 60.6
+     - 123.3, 101.2
+   * - func
+     - TT
+     - 177.7, 177.3
+     - 29.4, 18.9
+     - 189.2, 163.5
+     - 78.9, 61.9
    * - func
      - FF
-     - 255.4, 277.6
-     - 11.2, 19.2
-     - 242.3, 216.1
-     - 53.8, 44.2
+     - 252.3, 252.1
+     - 11.2, 6.5
+     - 243.3, 219.5
+     - 53.8, 39.4
    * - shift
      - SS
-     - 399.9, 421.7
-     - 7.7, 14.7
-     - 5216.5, 5173.9
-     - 104.2, 84.8
+     - 400.3, 383.4
+     - 8.2, 8.7
+     - 5214.9, 5180.1
+     - 103.7, 74.5
+   * - shift
+     - TT
+     - 452.0, 440.0
+     - 11.6, 11.9
+     - 5356.2, 5329.5
+     - 52.0, 29.6
    * - shift
      - FF
-     - 483.8, 496.8
-     - 7.8, 17.5
-     - 5439.0, 5410.4
-     - 22.4, 5.4
+     - 484.1, 474.8
+     - 8.2, 8.4
+     - 5438.0, 5413.2
+     - 22.0, 0.4
    * - capture
      - SS
-     - 50.7, 90.0
-     - 50.6, 60.9
-     - 92.4, 52.3
-     - 126.6, 114.8
+     - 45.2, 44.6
+     - 50.6, 45.0
+     - 92.9, 60.6
+     - 126.6, 104.5
+   * - capture
+     - TT
+     - 177.7, 177.3
+     - 27.4, 16.8
+     - 189.2, 163.5
+     - 80.9, 63.8
    * - capture
      - FF
-     - 255.4, 277.6
-     - 11.2, 18.4
-     - 242.3, 216.1
-     - 54.8, 45.2
+     - 252.3, 252.1
+     - 11.2, 5.7
+     - 243.3, 219.5
+     - 54.7, 40.4
 
-Around the model, input checks read better than on the netlist, by up to 54 ps
-for setup and 12.6 ps for hold over all port groups, because the model's setup
-and hold arcs carry no OCV. Output checks read worse, by up to 43 ps for setup
-and 19 ps for hold, because the model gets no credit for the clock path that
-the launching register shares with the reference register.
+Around the models, input setup reads 0.2 to 16.9 ps worse than on the
+netlist and input hold up to 10.6 ps worse, except shift input hold, which
+reads 0.2 to 0.5 ps better (scan_in[3] and rx_data[6]). Output checks read
+worse, by 23.8 to 34.8 ps for setup and 14.3 to 29.2 ps for hold, mostly
+because the model gets no credit for the clock path that the launching register
+shares with the reference register.
 
 What the top keeps or changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,10 +470,7 @@ What the top keeps or changes
 - Replace the port drivers (BUFx4 on clocks, BUFx2 on data) and the 4 fF loads
   by those of the top.
 - Keep the 5% derate, since the model's clock-to-output arcs get their OCV
-  only from it.
-- Keep 55 ps more setup margin and 13 ps more hold margin at the block's
-  inputs when they are timed on a model, since its setup and hold arcs carry no
-  OCV, or time them on the netlist with the flat SDC and the SPEF.
+  only from it. The setup and hold arcs already carry the block's derates.
 
 Memories
 --------
@@ -434,9 +485,6 @@ Known limits
 
 - Every figure that involves an SRAM rests on typical-only models and is an
   estimate.
-- The timing models carry no OCV in their setup and hold arcs, so input
-  checks read on a model are optimistic against the netlist (see Hand-off
-  views).
 - A state command to one ONU that meets two of its drift updates in
   consecutive cycles is handled, and a bench run covers it, but only after an
   rx_clk stop leaves a grant behind. Back-to-back bursts of one ONU can't

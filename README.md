@@ -213,9 +213,13 @@ Seen in runs and in review of the bench:
 - The ECO's detailed router could not clear markers on V5 and M6 when the new
   nets' global routes crossed the block on M6 (e1, e2), so their incremental
   global route is held to M2 to M5.
-- The timing models take no derate, so around a model the inputs read up to
-  54 ps better for setup and 12.6 ps better for hold than on the netlist. The
-  integration notes give the margin to keep.
+- The timing models' clock-to-output tables hold each output's longest path,
+  and the early check reads the same table. An output whose shortest path is
+  much shorter, such as grant_tready (458.9 to 604.1 ps at func SS), can read
+  a better hold check around the model than on the netlist. views-check
+  compares only the worst slack of each port kind. The setup and hold arcs
+  carry the block's derates (run record Hand-off views around the timing
+  models, section Derates in the models).
 - runs/signoff.csv held the ECO's figures from the trial e5 on b16's
   database when b17's record check read it, since that check needs a row for
   every figure. A run with `--record` on b17's build folder afterwards wrote
