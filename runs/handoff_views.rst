@@ -142,3 +142,255 @@ Failed or not checked
 - The comparison with the netlist was run in OpenSTA with the flow's SPEF, not
   with the sign-off's own extraction.
 - Views in build/eco1 were not written.
+
+Derates in the models
+=====================
+
+The models above read the block's inputs better than the netlist, by up to
+54 ps for setup and 12.6 ps for hold on Release 1.0, and the integration notes
+asked the top to keep that margin by hand. We wrote the views of Release 1.1's
+final layout from the release run b17 (build/eco1) again with the scripts of
+commit bc71b71, and read them back with make views-check, which now compares
+every model with the netlist and its SPEF (commit 73dd510).
+
+Causes
+------
+
+write_timing_model moves the SDC's derates aside while it writes and puts them
+back afterwards, so its setup and hold arcs carry no OCV and the SRAMs' further
+10% is lost. Around the model OpenSTA derates only the clock-to-output arcs,
+which are cell delays.
+
+The first raised models still read func SS input setup 11.4 ps better than the
+netlist at grant_tdata[63]. Two more differences came out of that path:
+
+- The reference arrivals in the port-only SDCs were taken without the port
+  drivers, so they were 8.0 ps (early) and 10.6 ps (late) short for sys_clk at
+  SS. The budget counts from the reference register on the netlist, driver
+  included, while around the model the wrapper's BUFx4 delays only the capture
+  clock.
+- The model's arcs count from ports without drivers, so the slower edges of
+  the BUFx2 and BUFx4 are missing inside the block. With the raise counted from
+  the ports themselves, the drivers came into the arcs and the wrapper added
+  them once more (2.5 ps). Counted from the ports' first loads with the clock
+  driver at its early delay, the model pin's single capacitance (2.67 fF,
+  against 2.08 fF on the netlist's early path) left 1.2 ps.
+
+Fix
+---
+
+- For each input pin and clock of the model, flow/views.tcl finds the worst
+  setup and hold paths on the netlist, takes each path's arc as the model was
+  written (no derate, no drivers) and as the sign-off times the block (the
+  flat SDC's derates and drivers), and adds the difference to every constraint
+  of that pin and clock. The arcs count from the first load of the data port
+  and of the clock port, the clock driver taken at its late delay.
+- Four arcs in func have no timed path on the netlist, because the SDC leaves
+  them untimed (scan_en against sys_clk for hold, for one). They take the
+  largest raise of their pin.
+- The clock-to-output arcs are left as written. One table serves the late and
+  the early check, and the port-only SDC's 5% already derates them both ways.
+  No SRAM starts a path to an output, and the view stops if one does.
+- The reference arrivals are taken after the derates and drivers are set.
+- The model as written is kept in build/eco1/views_underated.
+- views-check times the netlist with its SPEF and the mode's SDC at each
+  corner, in func with the scan pins free as the model is written, and fails
+  where a model's worst slack of a port kind beats the netlist's by more than
+  1 ps. The scan ports are left out in func and capture.
+
+::
+
+   views: func model and port SDC at SS, reference early and late arrivals (ps):
+   views:   sys_clk    214.7   252.1
+   views: setup arcs raised by up to 134.6 ps, at scan_en
+   views: hold arcs raised by up to 56.4 ps, at scan_en
+   views: 4 arcs untimed on the netlist, raised by the largest of their pin or of the model
+
+Results
+-------
+
+The views as flow/views.tcl wrote them before bc71b71 fail on 18 lines, every
+input kind in every mode and corner (Own checks against bad inputs). The new
+views pass.
+
+.. list-table:: Worst slack per port kind on b17's Release 1.1 layout: netlist, model before, model after (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - func
+     - SS
+     - 45.2, 84.7, 44.6
+     - 54.1, 64.1, 48.6
+     - 92.9, 52.6, 60.6
+     - 123.3, 111.4, 101.2
+   * - func
+     - TT
+     - 177.7, 206.0, 177.3
+     - 29.4, 37.9, 18.9
+     - 189.2, 158.3, 163.5
+     - 78.9, 68.3, 61.9
+   * - func
+     - FF
+     - 252.3, 274.6, 252.1
+     - 11.2, 19.1, 6.5
+     - 243.3, 215.7, 219.5
+     - 53.8, 44.2, 39.4
+   * - shift
+     - SS
+     - 400.3, 422.1, 383.4
+     - 8.2, 15.3, 8.7
+     - 5214.9, 5172.6, 5180.1
+     - 103.7, 84.5, 74.5
+   * - shift
+     - TT
+     - 452.0, 467.2, 440.0
+     - 11.6, 16.6, 11.9
+     - 5356.2, 5324.0, 5329.5
+     - 52.0, 35.1, 29.6
+   * - shift
+     - FF
+     - 484.1, 497.1, 474.8
+     - 8.2, 17.8, 8.4
+     - 5438.0, 5409.5, 5413.2
+     - 22.0, 5.1, 0.4
+   * - capture
+     - SS
+     - 45.2, 84.7, 44.6
+     - 50.6, 61.0, 45.0
+     - 92.9, 52.6, 60.6
+     - 126.6, 114.7, 104.5
+   * - capture
+     - TT
+     - 177.7, 206.0, 177.3
+     - 27.4, 36.1, 16.8
+     - 189.2, 158.3, 163.5
+     - 80.9, 70.2, 63.8
+   * - capture
+     - FF
+     - 252.3, 274.6, 252.1
+     - 11.2, 18.5, 5.7
+     - 243.3, 215.7, 219.5
+     - 54.7, 45.1, 40.4
+
+After the fix the models read worse than the netlist by up to 16.9 ps for
+input setup, 10.6 ps for input hold, 34.8 ps for output setup and 29.2 ps for
+output hold. Shift input hold reads 0.2 to 0.5 ps better around the model
+(scan_in[3] at SS and TT, rx_data[6] at FF), within the check's 1 ps. The output figures moved by
+about the drivers' share of the reference arrivals. Shift FF output hold is
+0.4 ps around the model, against 22.0 ps on the netlist.
+
+::
+
+   ok    lib func SS input setup      netlist 45.2 ps at grant_tdata[63], model 44.6 ps at grant_tdata[63]
+   ok    lib shift SS input hold      netlist 8.2 ps at scan_in[3], model 8.7 ps at scan_in[3]
+   ok    lib shift FF output hold     netlist 22.0 ps at apb_rdata[23], model 0.4 ps at apb_rdata[23]
+   views-check: PASS
+
+We wrote and read back the views of b17's Release 1.0 layout (build/uba) with
+the same scripts. Every line passes. The models read worse than the netlist
+by 0.3 to 17.0 ps for input setup, up to 4.9 ps for input hold, 22.4 to
+35.1 ps for output setup and 14.4 to 29.5 ps for output hold, and shift SS
+input hold reads 0.4 ps better. make views took 6 min 5 s and views-check
+4 min 12 s.
+
+.. list-table:: Worst slack per port kind on b17's Release 1.0 layout: netlist, model after (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - func
+     - SS
+     - 50.7, 50.2
+     - 54.1, 49.3
+     - 92.4, 60.3
+     - 123.3, 101.3
+   * - func
+     - TT
+     - 181.3, 180.9
+     - 29.5, 27.0
+     - 188.9, 163.0
+     - 78.9, 62.0
+   * - func
+     - FF
+     - 255.4, 255.1
+     - 11.2, 10.1
+     - 242.3, 219.9
+     - 53.8, 39.4
+   * - shift
+     - SS
+     - 399.9, 382.9
+     - 7.7, 8.1
+     - 5216.5, 5181.4
+     - 104.2, 74.7
+   * - shift
+     - TT
+     - 450.7, 438.7
+     - 10.2, 10.5
+     - 5358.3, 5329.6
+     - 53.4, 28.9
+   * - shift
+     - FF
+     - 483.8, 474.6
+     - 7.8, 8.0
+     - 5439.0, 5414.0
+     - 22.4, 0.7
+   * - capture
+     - SS
+     - 50.7, 50.2
+     - 50.6, 45.7
+     - 92.4, 60.3
+     - 126.6, 104.5
+   * - capture
+     - TT
+     - 181.3, 180.9
+     - 27.3, 24.8
+     - 188.9, 163.0
+     - 81.1, 64.0
+   * - capture
+     - FF
+     - 255.4, 255.1
+     - 11.2, 9.2
+     - 242.3, 219.9
+     - 54.8, 40.4
+
+Run time
+--------
+
+With -j 4 and one thread a run, make views took 6 min 3 s on build/eco1,
+against 3 min 44 s before. A model's run alone took 2 min 7 s to 2 min 9 s,
+about a minute of it in the worst-path search from each input pin. views-check
+took 4 min 2 s, against 2 min 5 s. Its nine netlist runs take 30 to 45 s each
+and run three at a time. On the three layouts of make signoff that adds about
+7 min to the views and 6 min to views-check.
+
+Failed or not checked
+---------------------
+
+- The comparison is per port kind, not per port. Within a kind, a port whose
+  model reads better than its netlist path but is not the worst of the kind
+  is not caught.
+- The clock-to-output tables hold the longest path, and the early check uses
+  the same table. At grant_tready the netlist's paths at func SS run from
+  458.9 ps to 604.1 ps without the port drivers, so its hold check may read better
+  around the model than on the netlist. This was not measured per port. The
+  output hold figures above stay below the netlist's because the model gets no
+  credit for the clock path shared with the reference register.
+- Each raise covers the worst path of its pin and clock. A path with a larger
+  derate share but less slack is not looked at.
+- The netlist is timed in OpenSTA with the committed SDC and the flow's SPEF,
+  not by the sign-off with its own extraction.
+- The flat func SDC leaves sys_clk and rx_clk unclocked in OpenSTA, since it
+  holds the scan pins by case analysis, so the comparison in func reads the
+  committed SDC with the scan pins free, as the model is written.
+- The views were written with make -f flow/layout.mk on build/eco1 and
+  build/uba, one thread a run. make signoff was not run, and no views of the
+  spare-cell layout (build/eco2) were written.

@@ -104,3 +104,10 @@ of the routing-layer check, which lie in tests/cases.
      - views of b16 with uba_func_SS.lib copied over uba_func_FF.lib
      - exit 1: clock to output at scan_out[7] 969.5 ps at FF and at SS, with
        setup -4.5 ps and hold -6.8 ps against the FF SDC
+   * - tests/views_check.sh, models against the netlist per port kind
+     - views of b17's Release 1.1 layout as flow/views.tcl wrote them before
+       bc71b71, whose setup and hold arcs carry no derate, in a scratch folder
+     - exit 1 on 18 lines, every input kind in every mode and corner, for
+       example func SS input setup at grant_tdata[63], 45.2 ps on the netlist
+       and 84.7 ps on the model, and shift FF input hold at rx_data[6], 8.2 ps
+       and 17.8 ps. Every output line passed.
