@@ -122,6 +122,13 @@ of the routing-layer check, which lie in tests/cases.
      - the first 20 MB of the lattice copy's database
      - exit 1: OpenROAD stops with a segmentation fault while reading, so
        no cell list is written
+   * - tests/views_check.sh, models against the netlist per port kind
+     - views of b17's Release 1.1 layout as flow/views.tcl wrote them before
+       bc71b71, whose setup and hold arcs carry no derate, in a scratch folder
+     - exit 1 on 18 lines, every input kind in every mode and corner, for
+       example func SS input setup at grant_tdata[63], 45.2 ps on the netlist
+       and 84.7 ps on the model, and shift FF input hold at rx_data[6], 8.2 ps
+       and 17.8 ps. Every output line passed.
 
 Spare-cell check
 ----------------
