@@ -163,9 +163,10 @@ reason = "the spares and their tie cells are the change itself: unconnected gate
 
 # ECO TARGETS
 # The specification's spare set (section Spare cells) is 795 cells with their tie cells.
-# Only the tie nets are new, and no repair round is expected, so no start cell moves,
-# goes or changes size, and the routed nets are the tie nets and any that the router
-# takes up again beside them.
+# No repair round is expected, so no start cell moves, goes or changes size. Only the 81
+# tie nets are new, but the router moves old wires aside where a spare's pins need the
+# tracks above them or a flop's M2 obstruction lies under them: 80 old nets on the trial
+# s1, each changed within 1 um of a spare. The bound leaves room for that and no more.
 [[goal]]
 figure = "cells_added"
 max = 795
@@ -184,4 +185,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 200

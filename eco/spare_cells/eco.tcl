@@ -49,83 +49,88 @@ foreach inst $start_cells {
 }
 close $channel
 
-# Rows, cell widths and every placed instance in dbu, and the routed wires, for the query of
-# free sites
-set layout_file $build_dir/spare_layout.txt
-set channel [open $layout_file w]
-puts $channel "dbu $dbu"
-foreach row [$block getRows] {
-    lassign [$row getOrigin] x y
-    puts $channel "row $y [$row getOrient] $x [$row getSiteCount] [$row getSpacing]"
-}
-foreach name {INVx3 NAND2x2 NOR2x2 AOI22x1 OAI22x1 XOR2x2 AO22x2 BUFx4f DFFHQNx2 TIELOx1} {
-    puts $channel "master ${name}_ASAP7_75t_R [[$db findMaster ${name}_ASAP7_75t_R] getWidth]"
-}
-foreach inst $start_cells {
-    set box [$inst getBBox]
-    puts $channel "inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-close $channel
-write_def $build_dir/spare_start.def
-
-set script_dir [file dirname [info script]]
 set groups_file $build_dir/spare_groups.tsv
-exec python3 $script_dir/groups.py $map_file > $groups_file
-set sites_file $build_dir/spare_sites.tsv
-exec python3 $script_dir/sites.py $layout_file $build_dir/spare_start.def $groups_file > $sites_file 2>@ stdout
+exec python3 [file dirname [info script]]/groups.py $map_file > $groups_file
 
 # SPARES
-# Each cell goes to the site that the query chose. Every input of a group, the flops' clock
-# and data included, goes to one of the group's tie cells, so that a metal change can cut
-# any of them free. Outputs stay open.
+# Every input of a group, the flops' clock and data included, goes to one of the group's
+# tie cells, so that a metal change can cut any of them free. Outputs stay open.
+set kinds {INV inv NAND2 nand2 NOR2 nor2 AOI22 aoi OAI22 oai XOR2 xor AO22 mux BUF buf DFF flop}
 set inputs_per_tie 24
 set new_cells {}
 set tie_nets {}
-set members [dict create]
-set channel [open $sites_file]
+set channel [open $groups_file]
 foreach line [split [read $channel] \n] {
-    if {$line eq "" || [string match #* $line] || [string match cell\t* $line]} {
+    if {$line eq "" || [string match #* $line] || [string match group* $line]} {
         continue
     }
-    lassign [split $line \t] name master_name x y orient
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend new_cells $inst
-    regexp {^spare_([rcb][0-9]+)_} $name match group
-    dict lappend members $group $inst
-}
-close $channel
+    lassign [split $line \t] group type x y ties masters
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
 
-dict for {group insts} $members {
     set nets {}
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
-        if {[string match *_tie* [$inst getName]]} {
-            set net [odb::dbNet_create $block spare_${group}_zero[llength $nets]]
-            [$inst findITerm L] connect $net
-            lappend nets $net
-            lappend tie_nets $net
-        }
+    for {set k 0} {$k < $ties} {incr k} {
+        set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${group}_tie$k]
+        set net [odb::dbNet_create $block spare_${group}_zero$k]
+        [$tie findITerm L] connect $net
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        lappend new_cells $tie
+        lappend nets $net
+        lappend tie_nets $net
     }
+
+    set count [dict create]
     set pin_count 0
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-                $iterm connect [lindex $nets [expr {$pin_count / $inputs_per_tie}]]
-                incr pin_count
+    set offset 0
+    foreach name $masters {
+        set master [$db findMaster ${name}_ASAP7_75t_R]
+        if {$master eq "NULL"} {
+            error "eco spare_cells: no cell ${name}_ASAP7_75t_R"
+        }
+        set kind ""
+        foreach {prefix label} $kinds {
+            if {[string match $prefix* $name]} {
+                set kind $label
+                break
             }
         }
+        dict incr count $kind
+        set inst [odb::dbInst_create $block $master spare_${group}_${kind}_[expr {[dict get $count $kind] - 1}]]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            [$inst findITerm [$mterm getName]] connect [lindex $nets [expr {$pin_count / $inputs_per_tie}]]
+            incr pin_count
+        }
+
+        # A short column around the group's site, which legalizing spreads onto free sites
+        incr offset
+        set row [expr {($offset % 5) - 2}]
+        set column [expr {$offset / 5}]
+        $inst setLocation [expr {$x + $column * 1000}] [expr {$y + $row * 270}]
+        $inst setPlacementStatus PLACED
+        lappend new_cells $inst
     }
-    if {$pin_count > [llength $nets] * $inputs_per_tie} {
-        error "eco spare_cells: group $group has $pin_count inputs for [llength $nets] tie cells"
+    if {$pin_count > $ties * $inputs_per_tie} {
+        error "eco spare_cells: group $group has $pin_count inputs for $ties tie cells"
     }
 }
+close $channel
 puts "eco spare_cells: [llength $new_cells] cells, [llength $tie_nets] tie nets"
 
 # PLACEMENT
-# Every cell stands on the site that the query gave it, so nothing is legalized, and the
-# check fails on any overlap or off-grid cell
+# Every start cell is locked, so legalizing moves only the spares. A free site on each
+# side leaves the router room to reach their pins.
+foreach inst $start_cells {
+    $inst setPlacementStatus LOCKED
+}
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+detailed_placement
+foreach inst $start_cells {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Marked after their supply pins are joined, which global_connect skips on such cells
