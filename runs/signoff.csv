@@ -29,3 +29,18 @@ uba_eco1,setup_slack_ns,0.036229
 uba_eco1,synth_cells,55918
 uba_eco1,timed_endpoints,49715
 uba_eco1,wire_length_um,483432
+uba_eco2,bench_throughput_gbps,49.77
+uba_eco2,bench_timestamp_latency_cycles,13
+uba_eco2,cell_area_um2,8601
+uba_eco2,core_area_um2,20692.9
+uba_eco2,die_area_um2,22021.6
+uba_eco2,excepted_endpoints,3160
+uba_eco2,exceptions,49
+uba_eco2,hold_slack_ns,0.008176
+uba_eco2,max_delays_ns,17.2505
+uba_eco2,period_ns,0.9645
+uba_eco2,power_mw,71.9603
+uba_eco2,setup_slack_ns,0.036229
+uba_eco2,synth_cells,55918
+uba_eco2,timed_endpoints,49715
+uba_eco2,wire_length_um,484046

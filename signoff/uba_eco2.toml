@@ -166,7 +166,7 @@ reason = "the spares and their tie cells are the change itself: unconnected gate
 # No repair round is expected, so no start cell moves, goes or changes size. Only the 81
 # tie nets are new, but the router moves old wires aside where a spare's pins need the
 # tracks above them or a flop's M2 obstruction lies under them: 80 old nets on the trial
-# s1, each changed within 1 um of a spare. The bound leaves room for that and no more.
+# s1, each changed within 1.3 um of a spare. The bound leaves room for that and no more.
 [[goal]]
 figure = "cells_added"
 max = 795
