@@ -368,3 +368,58 @@ check compares later runs with them.
      - 8,496.2 (cells only)
      - 60,833
      - eco_queue_level.rst
+   * - b19
+     - b996685, Release 1.1's last commit with the lock copy (make signoff from an empty build folder, no move)
+     - GDS of 1.0 and of the QUEUE_LEVEL ECO, both sign-offs SIGNOFF PASS; its build folder was lost with its machine before it was recorded, and b21 repeats it
+     - +36.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,496.2 (cells only)
+     - 60,833
+     - release_1_1.rst
+   * - b21
+     - b996685, as b19 (make signoff from an empty build folder, no move), Release 1.1's release run at one commit
+     - GDS of 1.0 and of the QUEUE_LEVEL ECO, SIGNOFF PASS uba (29 passed) and uba_eco1 (31 passed), own scripts passed on both layouts
+     - +36.2 (func, capture)
+     - 0
+     - +8.2 (shift, SS and FF)
+     - 0
+     - 0
+     - 8,496.2 (cells only)
+     - 60,833
+     - release_1_1.rst, b21_signoff_excerpt.txt
+   * - s1
+     - e65f815 (spare ECO on a copy of b17's build folder)
+     - spares legalized at their group sites, tie nets routed, finish, views; SIGNOFF PASS uba_eco2 (30 passed); its build folder was lost with its machine, and b20 repeats the ECO
+     - +36.2 (func, capture)
+     - 0
+     - +8.2 (shift, FF)
+     - 0
+     - 0
+     - 8,601.0 (cells only)
+     - 61,628
+     - eco_spare_cells.rst
+   * - s2
+     - c2abd8d (spare ECO on a copy of b17's build folder)
+     - spares on sites chosen by query; tie-net route stopped on DRT-1231 in its second attempt
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_spare_cells.rst
+   * - s3
+     - c2abd8d with a tie cell beside each spare (trial script, not kept)
+     - tie-net route met DRT-1231 in each of three attempts; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_spare_cells.rst
