@@ -11,8 +11,8 @@ eco1-source: $(ECO1_SOURCE)/design.json
 
 $(ECO1_DIR)/source.hash: FORCE
 	@mkdir -p $(ECO1_DIR)
-	@{ sha256sum flow/eco_source.py $(ECO1_PATCHES) design.json $$(git ls-files rtl tb model tests); } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum flow/eco_source.py $(ECO1_PATCHES) design.json $$(git ls-files rtl tb model tests); } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO1_SOURCE)/design.json: $(ECO1_DIR)/source.hash
 	python3 flow/eco_source.py eco/queue_level $(ECO1_SOURCE)
@@ -34,8 +34,8 @@ ECO1_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(E
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
 $(ECO1_DIR)/synth.hash: $(ECO1_SOURCE)/design.json FORCE
-	@{ sha256sum flow/synth.tcl flow/kit.tcl $(ECO1_FILES); echo "$(NUM_THREADS)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum flow/synth.tcl flow/kit.tcl $(ECO1_FILES); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/synth.hash
 	@echo "eco1 synth: yosys -c flow/synth.tcl"
@@ -55,8 +55,8 @@ eco1: $(ECO1_DIR)/6_eco.odb
 
 $(ECO1_DIR)/splice.hash: $(ECO1_START) FORCE
 	@mkdir -p $(ECO1_DIR)
-	@{ sha256sum eco/queue_level/eco.tcl flow/kit.tcl $(ECO1_START); echo "$(NUM_THREADS)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum eco/queue_level/eco.tcl flow/kit.tcl $(ECO1_START); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO1_DIR)/6_splice.odb: $(ECO1_DIR)/splice.hash
 	@echo "eco1 splice: eco/queue_level/eco.tcl"
@@ -75,8 +75,8 @@ define eco1_round
 endef
 
 $(ECO1_DIR)/eco.hash: $(ECO1_DIR)/6_splice.odb FORCE
-	@{ sha256sum flow/eco.tcl flow/extract.tcl $(ECO1_STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum flow/eco.tcl flow/extract.tcl $(ECO1_STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO1_DIR)/6_eco.odb: $(ECO1_DIR)/eco.hash
 	$(call eco1_round,shift,$(ECO1_DIR)/6_splice.odb,$(ECO1_DIR)/6_eco_shift.odb)
@@ -88,8 +88,8 @@ $(ECO1_DIR)/6_eco.odb: $(ECO1_DIR)/eco.hash
 eco1-finish: $(ECO1_DIR)/6_final.gds
 
 $(ECO1_DIR)/finish.hash: $(ECO1_DIR)/6_eco.odb FORCE
-	@{ sha256sum flow/finish.tcl flow/check_supply.tcl $(STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum flow/finish.tcl flow/check_supply.tcl $(STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/finish.hash
 	@echo "eco1 finish: flow/finish.tcl"

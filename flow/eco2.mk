@@ -10,8 +10,8 @@ eco2: $(ECO2_DIR)/6_eco.odb
 
 $(ECO2_DIR)/splice.hash: $(ECO1_DIR)/6_final.gds FORCE
 	@mkdir -p $(ECO2_DIR)
-	@{ sha256sum eco/spare_cells/eco.tcl eco/spare_cells/groups.py flow/kit.tcl $(ECO2_START); echo "$(NUM_THREADS)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum eco/spare_cells/eco.tcl eco/spare_cells/groups.py flow/kit.tcl $(ECO2_START); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/splice.hash
 	@echo "eco2 splice: eco/spare_cells/eco.tcl"
@@ -24,8 +24,8 @@ $(ECO2_DIR)/6_eco.odb: $(ECO2_DIR)/splice.hash
 eco2-finish: $(ECO2_DIR)/6_final.gds
 
 $(ECO2_DIR)/finish.hash: $(ECO2_DIR)/6_eco.odb FORCE
-	@{ sha256sum eco/spare_cells/finish.tcl flow/finish.tcl flow/check_supply.tcl $(STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@{ sha256sum eco/spare_cells/finish.tcl flow/finish.tcl flow/check_supply.tcl $(STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/finish.hash
 	@echo "eco2 finish: eco/spare_cells/finish.tcl"

@@ -423,3 +423,14 @@ check compares later runs with them.
      -
      -
      - eco_spare_cells.rst
+   * - b20
+     - 4491994 (make signoff from an empty build folder, then again in the same folder)
+     - first make: 1.0 signed off (SIGNOFF PASS uba), the QUEUE_LEVEL ECO's router stopped by the out-of-memory killer; second make: SIGNOFF PASS uba and uba_eco1, the spare ECO stopped by a race of two make processes on build/eco1/synth.hash.new
+     - +36.2 (func, capture)
+     - 0
+     - +8.2 (shift, SS and FF)
+     - 0
+     - 0
+     - 8,496.2 (cells only)
+     - 60,833
+     - README, Status

@@ -20,6 +20,20 @@ runs/b16_final_clock.png.
 
 ## Status
 
+Release 1.2 is not yet made. Its release run b20, `make signoff` from an
+empty build folder at commit 4491994, was stopped twice. First the machine's
+out-of-memory killer stopped the QUEUE_LEVEL ECO's detailed router while
+Release 1.1's release run b21 ran beside it. A second `make signoff` in the
+same folder then passed the sign-off of Release 1.0 (SIGNOFF PASS uba, 29
+passed) and of the QUEUE_LEVEL ECO (SIGNOFF PASS uba_eco1, 31 passed), but the
+spare ECO did not start: make signoff checks the QUEUE_LEVEL ECO's stages from
+two make processes at once, and both wrote the same temporary hash file
+(`mv: cannot stat 'build/eco1/synth.hash.new'`). Each hash rule now writes a
+file named after its shell's process. The spare ECO's sign-off has so far
+passed only on the trial s1 (SIGNOFF PASS uba_eco2, 30 passed), whose build
+folder was lost with its machine. A release run from an empty build folder at
+the commit with the fix is the next step.
+
 Release 1.1 is signed off. It is Release 1.0 with one late register,
 QUEUE_LEVEL at 0x244, added by an ECO on 1.0's routed database. The release
 run b17, `make signoff` from an empty build folder, rebuilt Release 1.0 and
@@ -33,8 +47,9 @@ b17 started at commit 6e64b6c. Its checkout was moved to 26be7a9 before the
 ECO's splice and to 8a9b541 before the ECO's sign-off. The commits in between change the
 splice script, the ECO picture rule and runs/signoff.csv, and no input of
 Release 1.0's stages. runs/eco_queue_level.rst, section Release run, gives
-the details. A repeat from an empty build folder at 8a9b541 with no move, b18,
-was started and had not finished when this was written.
+the details. The repeat b18 stopped with its session. b21, `make signoff` from an
+empty build folder at b996685 (1.1's last commit with the new lock copy) with no
+move, gave the same verdicts and figures (runs/release_1_1.rst).
 
 Release 1.0's RTL is frozen in the lock as it stands at commit 93f9161, and
 with it the outline: die 203.904 x 108.000 um, core 199.584 x 103.680 um,
@@ -76,6 +91,33 @@ runs/release_1_0.rst.
 | coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b17 |
 
 ## Closed and open
+
+Done for Release 1.2, which is not yet made (see Status):
+
+- Spare cells (specification, section Spare cells; integration notes,
+  section Spare cells). eco/spare_cells/eco.tcl starts from 1.1's final
+  database, removes the fill, places 714 spare cells in 58 groups with 81
+  TIELOx1 tie cells at sites that eco/spare_cells/groups.py derives from the
+  start layout's cell map, with every start cell locked, routes only the tie
+  nets, and runs 1.1's finish, which places the fill again. The groups are
+  denser among the APB registers (11 groups) and the queue counters,
+  pointers and grant tracker (12) than in the rest of the block (35 base
+  groups). `make spare-check` measures the distance from every placed cell to
+  the nearest spare of each kind, and was seen to fail on 1.1's layout,
+  which has none. The record is runs/eco_spare_cells.rst (the trials s1
+  to s3).
+- Hand-off models that never read better than the block. Each model's setup
+  and hold arcs carry what the block's derates and port drivers add to the
+  worst path of their pin, and the port-only SDCs' reference arrivals take
+  the same derates and drivers. views-check also times the netlist with its
+  SPEF in every mode and corner and fails wherever a model reads a port kind
+  better by more than 1 ps. It was seen to fail on 18 lines with the models
+  written before. The margin advice is gone from the integration notes. The
+  record is runs/handoff_views.rst, section Derates in the models.
+- CI's steps run side by side (959 s on a clean clone, against 1240 s one
+  after another).
+- Release 1.1's release run at one commit, b21 (runs/release_1_1.rst): the
+  same verdicts and figures as b17.
 
 Closed in Release 1.1, with the run that shows it:
 
@@ -213,6 +255,19 @@ Seen in runs and in review of the bench:
 - The ECO's detailed router could not clear markers on V5 and M6 when the new
   nets' global routes crossed the block on M6 (e1, e2), so their incremental
   global route is held to M2 to M5.
+- The spares are legalized at their group sites, not placed on sites chosen
+  by a query of the routed layout. Two trials that chose each spare's site
+  from the routed wires (s2, s3) met DRT-1231 on old pins in every route and
+  did not converge (runs/eco_spare_cells.rst, section Trials). With
+  legalized sites the router moves some old wires aside beside the new tie
+  pins: of the 161 nets that the spare ECO routed in the trial s1, 80 are old nets that
+  changed within 1.3 um of a spare. The spare ECO's own goal on nets routed
+  again is therefore 200, which counts those old nets, where the tie nets
+  alone are 81.
+- Spare flops are not scanned. A register made from one is not on any chain
+  and is not covered by the scan tests.
+- A spare flop's clock pin is tied. A change that uses one must connect it to
+  a leaf net of its domain and measure skew again.
 - The timing models' clock-to-output tables hold each output's longest path,
   and the early check reads the same table. An output whose shortest path is
   much shorter, such as grant_tready (458.9 to 604.1 ps at func SS), can read
@@ -291,7 +346,7 @@ Flow stages, each with its checkpoint under build/uba:
     make controller-sim-final                      # clock controllers on the routed netlist with SDF at SS and FF
     make layout-check                              # outline, pins, chains and routing layers of the final layout
     make spare-check                               # spares of each kind near every placed cell of a layout with spares (from 1.2)
-    make signoff                                   # Release 1.0 and the ECO, every stage and view, then both sign-offs
+    make signoff                                   # Release 1.0, the QUEUE_LEVEL ECO and the spare ECO, each with its sign-off and own scripts
 
 The ECO's steps, each under build/eco1:
 
@@ -299,6 +354,11 @@ The ECO's steps, each under build/eco1:
     make eco1-synth                                # the patched RTL through 1.0's synthesis script
     make eco1 eco1-finish eco1-views               # splice, 1.0's repair rounds, finish and views
     make -f flow/layout.mk BUILD_DIR=build/eco1 views-check   # an own check on the ECO's layout
+
+The spare ECO's steps, each under build/eco2, on the QUEUE_LEVEL ECO's final database:
+
+    make eco2 eco2-finish eco2-views eco2-picture  # spares and tie cells, tie nets routed, finish, views, spare map
+    make -f flow/layout.mk BUILD_DIR=build/eco2 spare-check   # spare distances on the spare ECO's layout
 
 `NUM_THREADS` (default 8) pins the thread count, so runs repeat exactly. A stage
 runs again only when the content of one of its inputs changes, or the thread
@@ -311,7 +371,7 @@ count does. The hand-off views are listed in the integration notes.
 | rtl | the RTL, one module per file; top module `uba` |
 | views | simulation models of the three SRAM macros, on their LEF pins |
 | tb | the self-checking testbench (ten runs, and four more that count for coverage and mutants), and the formal check of consecutive drift updates |
-| eco | the QUEUE_LEVEL ECO: its patches on 1.0's sources and its script on 1.0's routed database |
+| eco | the QUEUE_LEVEL ECO (its patches on 1.0's sources and its script on 1.0's routed database), and the spare ECO on 1.1's routed database |
 | model | the reference model and the generator of the bench's cases |
 | tests | the project's own simulations; tests/cases holds generated inputs and the planted fault of the ECO |
 | constraints | an SDC for each mode and the clocks shared by all three |
