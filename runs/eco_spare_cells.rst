@@ -52,3 +52,12 @@ on pins of old nets that it had moved (DRT-1231), which the script answers
 by removing that net's wires and routing again from the start. We went back
 to s1's placement and set the goal on routed nets to 200, which counts the
 old nets moved aside.
+
+Spare map
+---------
+
+runs/s1_final_spares.png is the spare map of s1, drawn by make eco2-picture:
+every spare and tie cell marked, with the three group types told apart. The
+release run of 1.2 has not yet reached the spare ECO (README, Status), so
+the results of this ECO are those of s1 alone, whose build folder was lost
+with its machine before they were written here in full.
