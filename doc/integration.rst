@@ -4,17 +4,19 @@ Wurtzite-UBA integration notes
 Wurtzite-UBA is placed once per PON port in the OLT MAC, as a hard block named
 uba with no parameters. Its ports, registers and behaviour are given in the
 Wurtzite-UBA interface note. These notes cover what the top needs to place,
-clock, test and time it. They go with Release 1.1, commit 8a9b541,
-whose release run b17 gave the figures quoted here unless Release 1.0 is
-named. The views are those that ``make signoff`` writes to build/eco1/views
-from that run's ECO database.
+clock, test and time it. They go with Release 1.2, commit f85335f,
+whose release run b22 gave the figures quoted here unless another release is
+named. The views are those that ``make signoff`` writes to build/eco2/views
+from that run's spare ECO database.
 
 Release 1.1 is Release 1.0 (commit 93f9161) with the QUEUE_LEVEL register at
-0x244, added by an ECO on 1.0's routed database. The outline, pins, pin order,
-clock tree and the place of every 1.0 cell are unchanged, so the LEF and the
-pin file equal 1.0's. The netlist, GDS, SPEF, timing models and SDCs are
-written again from the ECO's layout and replace 1.0's. A top that takes 1.1
-must take every view of it together.
+0x244, added by an ECO on 1.0's routed database. Release 1.2 is Release 1.1
+(commit 8a9b541) with 714 spare cells and 81 tie cells, added by a second ECO
+on 1.1's routed database (section Spare cells). Neither ECO moved the outline,
+pins, pin order, clock tree or any cell of the release before it, so the LEF
+and the pin file equal 1.0's (on b22, byte for byte). The netlist, GDS, SPEF,
+timing models and SDCs are written again from each ECO's layout and replace
+the release before. A top that takes 1.2 must take every view of it together.
 
 Outline and pins
 ----------------
@@ -43,7 +45,7 @@ Power
 
 Sign-off takes the power of the final netlist with its parasitics on the
 bench's workload run (back-to-back bursts at the full line rate) at SS. On
-the release run b17 it is 72.0 mW, of which 58.5 mW is the SRAMs' share, an
+the release run b22 it is 72.0 mW, of which 58.5 mW is the SRAMs' share, an
 estimate from their typical-only Liberty with 3 mW a macro added. The static IR
 drop at that power, fed at the M7 pins, is 1.25% (7.9 mV) of the supply.
 
@@ -167,8 +169,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of Release 1.0's final layout into
-build/uba/views, and ``make eco1-views`` those of Release 1.1 into
-build/eco1/views, with the same names:
+build/uba/views, ``make eco1-views`` those of Release 1.1 into
+build/eco1/views, and ``make eco2-views`` those of Release 1.2 into
+build/eco2/views, with the same names:
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +258,7 @@ port, so the drivers themselves stay out of it, and the top adds its own once.
 The model's arc is at least the underated arc of the worst path, so the raised
 arc is never less than the block's arc on that path. A few arcs have no timed
 path on the netlist, because the SDC leaves them untimed (scan_en against
-sys_clk for hold in func). They take the largest raise of their pin. On b17 at
+sys_clk for hold in func). They take the largest raise of their pin. On b22 at
 SS the raises reach 51.4 ps for setup and 36.2 ps for hold at the APB address
 inputs in shift and capture, and 134.6 ps and 56.4 ps at scan_en in func, whose
 path to the sys_clk registers runs through about 2.4 ns of buffers.
@@ -293,11 +296,13 @@ drivers as the sign-off reads them. Everything else is the flat SDC, without the
 case analysis on the controllers' select pins, which follows from the ports,
 and without the SRAM derates, since no SRAM is left around the model.
 
-The table gives Release 1.1's arrivals (b17). The SDCs first handed off with
-Releases 1.0 and 1.1 took them without the port drivers, 7.5 to 10.7 ps
-earlier in func at SS.
+The table gives Release 1.2's arrivals (b22). They differ from Release
+1.1's by 0.1 ps at most, except tck in shift at TT, whose reference register
+changed (191.5 and 221.0 ps on 1.1). The SDCs first handed off with Releases
+1.0 and 1.1 took them without the port drivers, 7.5 to 10.7 ps earlier in func
+at SS.
 
-.. list-table:: Reference arrivals on Release 1.1, early and late (ps)
+.. list-table:: Reference arrivals on Release 1.2, early and late (ps)
    :header-rows: 1
 
    * - mode
@@ -313,7 +318,7 @@ earlier in func at SS.
    * - func
      - rx_clk
      - 228.5, 266.2
-     - 181.9, 212.4
+     - 181.9, 212.5
      - 158.4, 184.6
    * - func
      - pclk
@@ -337,8 +342,8 @@ earlier in func at SS.
      - 51.3, 59.0
    * - shift
      - tck
-     - 235.2, 274.9
-     - 191.5, 221.0
+     - 235.2, 275.0
+     - 190.5, 222.0
      - 168.0, 194.9
    * - capture
      - sys_clk
@@ -348,13 +353,13 @@ earlier in func at SS.
    * - capture
      - rx_clk
      - 228.5, 266.2
-     - 181.9, 212.4
+     - 181.9, 212.5
      - 158.4, 184.6
    * - capture
      - tck
      - 212.2, 244.9
      - 162.6, 186.8
-     - 135.3, 154.9
+     - 135.3, 155.0
 
 For example, grant_tdata must arrive at most 480 ps after the reference
 register's clock. For the setup check at SS, the early latency of -252.1 ps puts
@@ -384,7 +389,7 @@ netlist. In func and capture the scan ports are left out, since the netlist
 holds scan_en there and the model's scan arcs stay. The check fails wherever a
 model reads a kind more than 1 ps better than the netlist.
 
-.. list-table:: Worst slack at the ports on Release 1.1, netlist and model (ps)
+.. list-table:: Worst slack at the ports on Release 1.2, netlist and model (ps)
    :header-rows: 1
 
    * - mode
@@ -397,61 +402,61 @@ model reads a kind more than 1 ps better than the netlist.
      - SS
      - 45.2, 44.6
      - 54.1, 48.6
-     - 92.9, 60.6
+     - 92.8, 60.5
      - 123.3, 101.2
    * - func
      - TT
      - 177.7, 177.3
-     - 29.4, 18.9
-     - 189.2, 163.5
+     - 29.4, 19.0
+     - 189.1, 163.4
      - 78.9, 61.9
    * - func
      - FF
      - 252.3, 252.1
      - 11.2, 6.5
-     - 243.3, 219.5
+     - 243.2, 219.5
      - 53.8, 39.4
    * - shift
      - SS
-     - 400.3, 383.4
+     - 400.3, 383.3
      - 8.2, 8.7
-     - 5214.9, 5180.1
-     - 103.7, 74.5
+     - 5214.9, 5180.0
+     - 103.7, 74.4
    * - shift
      - TT
-     - 452.0, 440.0
-     - 11.6, 11.9
-     - 5356.2, 5329.5
-     - 52.0, 29.6
+     - 451.0, 439.0
+     - 10.6, 10.9
+     - 5357.1, 5328.5
+     - 53.0, 28.6
    * - shift
      - FF
-     - 484.1, 474.8
+     - 484.1, 474.9
      - 8.2, 8.4
-     - 5438.0, 5413.2
+     - 5438.0, 5413.1
      - 22.0, 0.4
    * - capture
      - SS
      - 45.2, 44.6
      - 50.6, 45.0
-     - 92.9, 60.6
+     - 92.8, 60.5
      - 126.6, 104.5
    * - capture
      - TT
      - 177.7, 177.3
-     - 27.4, 16.8
-     - 189.2, 163.5
+     - 27.4, 16.9
+     - 189.1, 163.4
      - 80.9, 63.8
    * - capture
      - FF
      - 252.3, 252.1
      - 11.2, 5.7
-     - 243.3, 219.5
-     - 54.7, 40.4
+     - 243.2, 219.5
+     - 54.7, 40.3
 
-Around the models, input setup reads 0.2 to 16.9 ps worse than on the
-netlist and input hold up to 10.6 ps worse, except shift input hold, which
+Around the models, input setup reads 0.2 to 17.0 ps worse than on the
+netlist and input hold up to 10.5 ps worse, except shift input hold, which
 reads 0.2 to 0.5 ps better (scan_in[3] and rx_data[6]). Output checks read
-worse, by 23.8 to 34.8 ps for setup and 14.3 to 29.2 ps for hold, mostly
+worse, by 23.7 to 34.9 ps for setup and 14.4 to 29.3 ps for hold, mostly
 because the model gets no credit for the clock path that the launching register
 shares with the reference register.
 

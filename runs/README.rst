@@ -10,8 +10,9 @@ stage reached from b05 on.
 runs/signoff.csv holds the main figures of the whole sign-off run of each
 configuration, as written by ``signoff run CONFIGURATION --record``: uba from
 the release run b16, and uba_eco1 from the ECO's trial e5, which a run on the
-release run b17's build folder wrote again unchanged. The sign-off's record
-check compares later runs with them.
+release run b17's build folder wrote again unchanged, and uba_eco2 from the
+spare ECO's trial s1, which a run on the release run b22's build folder wrote
+again unchanged. The sign-off's record check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +435,14 @@ check compares later runs with them.
      - 8,496.2 (cells only)
      - 60,833
      - README, Status
+   * - b22
+     - f85335f, Release 1.2 (make signoff from an empty build folder, no move, alone on the machine)
+     - GDS of 1.0, of the QUEUE_LEVEL ECO and of the spare ECO; SIGNOFF PASS uba (29 passed), uba_eco1 (31 passed) and uba_eco2 (31 passed); own scripts passed on all three layouts; --release and --record runs of uba_eco2 on its build folder passed
+     - +36.2 (func, capture)
+     - 0
+     - +8.2 (shift, SS and FF)
+     - 0
+     - 0
+     - 8,601.0 (cells only)
+     - 61,628
+     - eco_spare_cells.rst, b22_signoff_excerpt.txt

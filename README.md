@@ -9,90 +9,96 @@ bursts, and hands word-aligned payload to the FEC decoder. It is one flat block
 in ASAP7 with eight SRAM macros, four clocks and three modes (func, shift,
 capture), with full scan and clock gating.
 
-![Release 1.1, run b17, with the ECO's cells marked](runs/b17_final_eco.png)
+![Release 1.2, run b22, with the spare cells marked](runs/b22_final_spares.png)
 
-The picture is Release 1.1's final layout from its release run b17 (`make
-signoff` from an empty build folder), with the 52 cells of the QUEUE_LEVEL
-ECO drawn large. The correlator fills the west end, the macros sit in facing
-pairs along the north edge, and the pins are on the south and west edges.
-Release 1.0's layout and clock tree are runs/b16_final.png and
-runs/b16_final_clock.png.
+The picture is Release 1.2's final layout from its release run b22 (`make
+signoff` from an empty build folder at commit f85335f), with the 58 groups of
+spare cells drawn large: APB groups in magenta, queue-counter and
+grant-tracker groups in orange, base groups in green. The correlator fills
+the west end, the macros sit in facing pairs along the north edge, and the
+pins are on the south and west edges. Release 1.1's layout with the
+QUEUE_LEVEL ECO's cells is runs/b17_final_eco.png, and Release 1.0's layout
+and clock tree are runs/b16_final.png and runs/b16_final_clock.png.
 
 ## Status
 
-Release 1.2 is not yet made. Its release run b20, `make signoff` from an
-empty build folder at commit 4491994, was stopped twice. First the machine's
-out-of-memory killer stopped the QUEUE_LEVEL ECO's detailed router while
-Release 1.1's release run b21 ran beside it. A second `make signoff` in the
-same folder then passed the sign-off of Release 1.0 (SIGNOFF PASS uba, 29
-passed) and of the QUEUE_LEVEL ECO (SIGNOFF PASS uba_eco1, 31 passed), but the
-spare ECO did not start: make signoff checks the QUEUE_LEVEL ECO's stages from
-two make processes at once, and both wrote the same temporary hash file
-(`mv: cannot stat 'build/eco1/synth.hash.new'`). Each hash rule now writes a
-file named after its shell's process. The spare ECO's sign-off has so far
-passed only on the trial s1 (SIGNOFF PASS uba_eco2, 30 passed), whose build
-folder was lost with its machine. A release run from an empty build folder at
-the commit with the fix is the next step.
+Release 1.2 is signed off. It is Release 1.1 with 714 spare cells in 58
+groups and 81 tie cells, added by a second ECO on 1.1's final database, so
+that a later change of a few dozen gates can be made in metal alone. Its
+release run b22, `make signoff` from an empty build folder at commit
+f85335f with no move of the checkout, rebuilt Release 1.0 and signed it off
+(SIGNOFF PASS uba, 29 passed), ran the QUEUE_LEVEL ECO and signed it off
+(SIGNOFF PASS uba_eco1, 31 passed), then ran the spare ECO and signed it off
+(SIGNOFF PASS uba_eco2, 31 passed). Every own script passed on all three
+final layouts, spare-check on the spare ECO's. On b22's build folder,
+`signoff run signoff/uba_eco2.toml --release` then passed with the release
+bars. signoff/pending is empty. The record is runs/eco_spare_cells.rst, and
+the log's verdicts are in runs/b22_signoff_excerpt.txt.
 
-Release 1.1 is signed off. It is Release 1.0 with one late register,
-QUEUE_LEVEL at 0x244, added by an ECO on 1.0's routed database. The release
-run b17, `make signoff` from an empty build folder, rebuilt Release 1.0 and
-signed it off (SIGNOFF PASS, 29 passed, with the figures of b16), then ran
-the ECO and signed off its own configuration, signoff/uba_eco1.toml (SIGNOFF
-PASS, 31 passed), and every own script passed on both final layouts. On b17's
-build folder, `signoff run signoff/uba_eco1.toml --release` then passed with
-the release bars. signoff/pending is empty.
+Before b22, the release run b20 at 4491994 did not reach the spare ECO: the
+out-of-memory killer stopped its QUEUE_LEVEL ECO's router while b21 ran beside
+it, and a second `make signoff` in the same folder stopped where two make
+processes wrote the same temporary hash file. Each hash rule now writes a
+file named after its shell's process (commit e655999), and b22 ran alone.
 
-b17 started at commit 6e64b6c. Its checkout was moved to 26be7a9 before the
-ECO's splice and to 8a9b541 before the ECO's sign-off. The commits in between change the
-splice script, the ECO picture rule and runs/signoff.csv, and no input of
-Release 1.0's stages. runs/eco_queue_level.rst, section Release run, gives
-the details. The repeat b18 stopped with its session. b21, `make signoff` from an
-empty build folder at b996685 (1.1's last commit with the new lock copy) with no
-move, gave the same verdicts and figures (runs/release_1_1.rst).
+Release 1.1 (commit 8a9b541) is Release 1.0 with one late register,
+QUEUE_LEVEL at 0x244, added by an ECO on 1.0's routed database. Its release
+run b17 moved its checkout twice while it ran (runs/eco_queue_level.rst,
+section Release run), and b21, `make signoff` from an empty build folder at
+b996685 with no move, gave the same verdicts and figures
+(runs/release_1_1.rst, which also holds 1.1's targets table).
 
 Release 1.0's RTL is frozen in the lock as it stands at commit 93f9161, and
 with it the outline: die 203.904 x 108.000 um, core 199.584 x 103.680 um,
 53.98% utilization at the floorplan. The floorplan check fails on any other
-die. Release 1.1 changes the RTL only through the patches in eco/queue_level.
+die. Release 1.1 changes the RTL only through the patches in eco/queue_level,
+and Release 1.2 changes no RTL: its netlist is 1.1's with the spare and tie
+cells, which equivalence reads as unconnected cells.
 
 ## Targets and results
 
-Figures of Release 1.1 from its release run b17 unless a run is named.
-Release 1.0's figures, from its release run b16, are in
-runs/release_1_0.rst.
+Figures of Release 1.2 from its release run b22 (commit f85335f), sign-off
+uba_eco2 and the own scripts on build/eco2, unless a run is named. Release
+1.1's figures, from b17, are in runs/release_1_1.rst, and Release 1.0's,
+from b16, in runs/release_1_0.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b17 |
-| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b17 |
+| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b22 |
+| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b22 |
 | state read to write-back | at most 8 sys_clk cycles | 4 cycles, bound held by an RTL assertion | bench, 1ca344a |
-| QUEUE_LEVEL | both levels as the interface states | bench run test=queue_level passes; the planted fault in its new logic fails it | signoff bench and faults, b17 |
-| ECO: cells added, moved, removed | own targets: at most 200, 0, 0 | 52 (34 of the change, 18 buffers of the repair rounds), 0, 0 | signoff frozen, b17 |
-| ECO: nets routed again | own target: at most 500 | 105 | signoff frozen, b17 |
-| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged from 1.0's final database | 0 changes each | signoff frozen, b17 |
-| equivalence with the patched RTL | every register proved | 6,599 of 6,599 registers, 175 of 175 outputs | signoff equiv and rtl, b17 |
+| QUEUE_LEVEL | both levels as the interface states | bench run test=queue_level passes; the planted fault in its new logic fails it | signoff bench and faults, b22 |
+| spare cells | the specification's mix and count (section Spare cells) | 714 spares in 58 groups (inverter 126, NAND2 92, NOR2 150, AOI 69, OAI 58, XOR 58, 2:1 mux 58, buffer 58, D flop 45) and 81 tie cells | make spare-check, b22 |
+| distance to the nearest spare of each kind | gates 20 um, flops 30 um | gates worst 18.55 um (buffer), 95th percentile at most 15.34 um; flops worst 25.70 um, 95th percentile 18.39 um | make spare-check, b22 |
+| spare ECO: cells added, moved, removed, resized | own targets: at most 795, 0, 0, 0 | 795, 0, 0, 0 | signoff frozen, b22 |
+| spare ECO: nets routed again | own target: at most 200 | 161 (81 tie nets, 80 old nets moved aside) | signoff frozen, b22 |
+| spare ECO: ports, pins, pin order, outline, clock tree, placement, logic | unchanged from 1.1's final database, spares and ties excepted | 0 changes each | signoff frozen, b22 |
+| spare ECO: worst setup and hold per mode and corner | a change above 1 ps explained | largest change -0.99 ps (shift setup, TT) and -0.98 ps (shift hold, TT) | signoff uba_eco1 and uba_eco2, b22 |
+| spare ECO: leakage | a rise above the spares' own explained | +1.307 uW at SS, against 1.339 uW of the spare and tie cells' own | signoff power, scripts/spare_leakage.tcl, b22 |
+| QUEUE_LEVEL ECO: cells added, moved, removed; nets routed again | own targets: at most 200, 0, 0; at most 500 | 52, 0, 0; 105 | signoff frozen of uba_eco1, b22 |
+| equivalence with 1.1's patched netlist and RTL | every register proved | 6,599 of 6,599 registers and 175 of 175 outputs (netlist); 6,637 of 6,637 registers (RTL) | signoff equiv and rtl, b22 |
 | utilization at the floorplan | 54% | 53.98% | r08, 1ca344a |
-| cells, final layout | | 60,833 placed standard cells, 8,496.2 um2, 60.0% of the core with the macros | b17 |
-| SLVT share | at most 28% of cells | 1.03% (627 of 60,833 cells, the clock cells) | b17, make slvt-share |
-| clock insertion per fast domain, SS | 350 ps | func 280.4 and 288.5 ps, shift 302.5 and 298.4 ps (sys_clk, rx_clk) | b17, make clock-budget |
-| clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b17, make clock-budget |
-| setup in every mode at SS | 0 ps | +36.2 ps (func, capture), +400.3 ps (shift) | b17 |
-| hold in every mode at FF and SS | 0 ps | +8.2 ps (worst: shift, SS and FF) | b17 |
-| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.7 ps, worst capacitance 17.3 fF | b17 |
-| static IR drop per rail | 2% | 1.25% (7.9 mV) | b17 |
-| power on the workload | | 72.0 mW, of which 58.5 mW in the SRAMs (estimate) | b17 |
-| router markers, DRC, LVS | none | 0, 0, pass | b17 |
-| signal routing layers | M1 to M7 | M1 to M7 | b17, make layout-check |
-| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops | b17, make scan-shift |
-| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | b17, make controller-sim-final |
-| hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | worst setup +52.6 ps, worst hold +5.1 ps (shift, FF) | b17, make views-check |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (own bench alone 86.7% and 90.0%) | signoff mutants, b17 |
-| coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b17 |
+| cells, final layout | | 61,628 placed standard cells, 8,601.0 um2, 60.5% of the core with the macros | b22 |
+| SLVT share | at most 28% of cells | 1.02% (627 of 61,628 cells, the clock cells) | b22, make slvt-share |
+| clock insertion per fast domain, SS | 350 ps | func 280.4 and 288.5 ps, shift 302.5 and 298.4 ps (sys_clk, rx_clk) | b22, make clock-budget |
+| clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b22, make clock-budget |
+| setup in every mode at SS | 0 ps | +36.2 ps (func, capture), +400.3 ps (shift) | b22 |
+| hold in every mode at FF and SS | 0 ps | +8.2 ps (worst: shift, SS and FF) | b22 |
+| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.7 ps, worst capacitance 17.3 fF | b22 |
+| static IR drop per rail | 2% | 1.25% (7.9 mV) | b22 |
+| power on the workload | | 72.0 mW, of which 58.5 mW in the SRAMs (estimate) | b22 |
+| router markers, DRC, LVS | none | 0, 0, pass | b22 |
+| signal routing layers | M1 to M7 | M1 to M7 | b22, make layout-check |
+| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops; the 45 spare flops on no chain | b22, make scan-shift and layout-check |
+| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | b22, make controller-sim-final |
+| hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | worst setup +44.6 ps (func and capture, SS), worst hold +0.4 ps (shift, FF, apb_rdata[23]) | b22, make views-check |
+| hand-off models against the netlist with its SPEF | no port kind reads better around the model by more than 1 ps, in any mode and corner | none | b22, make views-check |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the extra runs; the design's own bench alone 86.7% and 90.0% (Known weaknesses) | signoff mutants, b22 |
+| coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b22 |
 
 ## Closed and open
 
-Done for Release 1.2, which is not yet made (see Status):
+Closed in Release 1.2, with the run that shows it:
 
 - Spare cells (specification, section Spare cells; integration notes,
   section Spare cells). eco/spare_cells/eco.tcl starts from 1.1's final
@@ -104,16 +110,18 @@ Done for Release 1.2, which is not yet made (see Status):
   pointers and grant tracker (12) than in the rest of the block (35 base
   groups). `make spare-check` measures the distance from every placed cell to
   the nearest spare of each kind, and was seen to fail on 1.1's layout,
-  which has none. The record is runs/eco_spare_cells.rst (the trials s1
-  to s3).
+  which has none. On b22 it passed (worst 18.55 um for the gate kinds, 25.70
+  um for the flops), and uba_eco2's sign-off and its --release run passed.
+  The record is runs/eco_spare_cells.rst (b22, with the trials s1 to s3).
 - Hand-off models that never read better than the block. Each model's setup
   and hold arcs carry what the block's derates and port drivers add to the
   worst path of their pin, and the port-only SDCs' reference arrivals take
   the same derates and drivers. views-check also times the netlist with its
   SPEF in every mode and corner and fails wherever a model reads a port kind
   better by more than 1 ps. It was seen to fail on 18 lines with the models
-  written before. The margin advice is gone from the integration notes. The
-  record is runs/handoff_views.rst, section Derates in the models.
+  written before, and passed on all three layouts of b22. The margin advice
+  is gone from the integration notes. The record is runs/handoff_views.rst,
+  section Derates in the models.
 - CI's steps run side by side (959 s on a clean clone, against 1240 s one
   after another).
 - Release 1.1's release run at one commit, b21 (runs/release_1_1.rst): the
@@ -260,7 +268,8 @@ Seen in runs and in review of the bench:
   from the routed wires (s2, s3) met DRT-1231 on old pins in every route and
   did not converge (runs/eco_spare_cells.rst, section Trials). With
   legalized sites the router moves some old wires aside beside the new tie
-  pins: of the 161 nets that the spare ECO routed in the trial s1, 80 are old nets that
+  pins: of the 161 nets that the spare ECO routed in b22, as in the trial
+  s1, 81 are the tie nets and 80 old nets, and in s1 each of those old nets
   changed within 1.3 um of a spare. The spare ECO's own goal on nets routed
   again is therefore 200, which counts those old nets, where the tie nets
   alone are 81.
@@ -282,11 +291,17 @@ Seen in runs and in review of the bench:
 
 ## Release
 
-Release 1.1 is commit 8a9b541. Its release run is b17 (above), and the
-figures of this README are that run's. Chip integration takes the views that
-`make signoff` writes to build/eco1/views, as the integration notes list
-them. The ECO changed the netlist, GDS, SPEF and timing models. The LEF, the
-pins and the outline are those of Release 1.0. The record is
+Release 1.2 is commit f85335f. Its release run is b22 (above), and the
+figures of this README are that run's. The commits after it add the run's
+records and change no input of the build. Chip integration takes the views
+that `make signoff` writes to build/eco2/views (`make eco2-views` builds
+them and the stages that they need), as the integration notes list them. The spare ECO changed the netlist, GDS, SPEF, timing models and
+SDCs. The LEF and the pin file of b22's build/eco2/views are byte for byte
+those of build/uba/views and build/eco1/views, so they and the outline are
+those of Release 1.0. The record is runs/eco_spare_cells.rst.
+
+Release 1.1 is commit 8a9b541, with its release run b17 and the repeat at one
+commit b21. Its figures are in runs/release_1_1.rst and its record is
 runs/eco_queue_level.rst.
 
 Release 1.0 is commit 93f9161, with its release run b16. Its figures are in
@@ -359,6 +374,8 @@ The spare ECO's steps, each under build/eco2, on the QUEUE_LEVEL ECO's final dat
 
     make eco2 eco2-finish eco2-views eco2-picture  # spares and tie cells, tie nets routed, finish, views, spare map
     make -f flow/layout.mk BUILD_DIR=build/eco2 spare-check   # spare distances on the spare ECO's layout
+    env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 LAYOUT=build/eco2/6_final.odb CORNER=SS \
+        openroad -no_init -no_splash -exit scripts/spare_leakage.tcl   # leakage of the spare and tie cells alone
 
 `NUM_THREADS` (default 8) pins the thread count, so runs repeat exactly. A stage
 runs again only when the content of one of its inputs changes, or the thread
@@ -376,7 +393,7 @@ count does. The hand-off views are listed in the integration notes.
 | tests | the project's own simulations; tests/cases holds generated inputs and the planted fault of the ECO |
 | constraints | an SDC for each mode and the clocks shared by all three |
 | flow | Yosys and OpenROAD scripts, one per stage |
-| scripts | the floorplan and scan check, the clock skew and insertion script |
+| scripts | the floorplan and scan check, the clock skew and insertion script, the spare check, and the spare cells' leakage for the spare ECO's record |
 | signoff | sign-off configuration, the locked limits and the open items |
 | doc | specification, interface, design review, integration notes |
 | runs | the runs table, run records and layout pictures |
