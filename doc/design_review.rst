@@ -123,15 +123,15 @@ What has run
    * - R1, R3, R4, R5, S2, S3, S4, S6
      - The named bench runs pass on the RTL.
    * - R2
-     - The assertion holds in every bench run. The sign-off crossings check passes on b08, b08e, b08c, b12, b13, b14 and b16, and on the ECO's layout of b17.
+     - The assertion holds in every bench run. The sign-off crossings check passes on b08, b08e, b08c, b12, b13, b14 and b16, on the ECO's layout of b17, and on all three layouts of b22 (Release 1.0, the QUEUE_LEVEL ECO and the spare ECO).
    * - R6, S1
      - make controller-sim passes on the synthesized controllers, and fails on netlists with the mux on raw scan_en, the gate test enable on scan_en, or no AND after the select flop.
    * - S5
-     - make controller-sim passes on the final netlists of b08e and b08c, and make controller-sim-final, with SDF at SS and FF, on b08c, b12, b13, b14 and b16 and on the ECO's layout of b17. On b08, sign-off timed scan_en into the controllers' first flops at -256.9 ps in shift, because hold cells sat on the shared scan_en stem. Since b08e those pins have a buffer of their own, given in the ECO's shift round until 621cff3 and in the tree stage since. Sign-off's setup in shift is +249.6 ps on b08e, +245.2 ps on b08c, +396.0 ps on b13 and +399.9 ps on b16.
+     - make controller-sim passes on the final netlists of b08e and b08c, and make controller-sim-final, with SDF at SS and FF, on b08c, b12, b13, b14 and b16, on the ECO's layout of b17, and on all three layouts of b22. On b08, sign-off timed scan_en into the controllers' first flops at -256.9 ps in shift, because hold cells sat on the shared scan_en stem. Since b08e those pins have a buffer of their own, given in the ECO's shift round until 621cff3 and in the tree stage since. Sign-off's setup in shift is +249.6 ps on b08e, +245.2 ps on b08c, +396.0 ps on b13 and +399.9 ps on b16.
    * - R7
-     - The trial tree, b05 and b08 missed the insertion budget (b08c: 403.6 to 483.8 ps). The tree built by script since 621cff3 meets it: at the tree stage of b10, 286.3 ps in func on both domains and 314.1 ps in shift, on the final layout of b13 279.0 and 301.4 ps in func, 302.7 and 316.7 ps in shift, with skew of 44.7 and 50.4 ps, on the release run b16 279.8 and 288.5 ps in func, 301.6 and 298.4 ps in shift, with skew of 44.7 and 39.4 ps, and on the ECO's layout of b17 280.4 and 288.5 ps in func, 302.5 and 298.4 ps in shift, with the same skew (make clock-budget).
+     - The trial tree, b05 and b08 missed the insertion budget (b08c: 403.6 to 483.8 ps). The tree built by script since 621cff3 meets it: at the tree stage of b10, 286.3 ps in func on both domains and 314.1 ps in shift, on the final layout of b13 279.0 and 301.4 ps in func, 302.7 and 316.7 ps in shift, with skew of 44.7 and 50.4 ps, on the release run b16 279.8 and 288.5 ps in func, 301.6 and 298.4 ps in shift, with skew of 44.7 and 39.4 ps, and on the ECO's layout of b17 and the spare ECO's layout of b22 280.4 and 288.5 ps in func, 302.5 and 298.4 ps in shift, with the same skew (make clock-budget).
    * - R8
-     - Run on b08, b08e, b08c, b12, b13, b14, b16 and the ECO's layout of b17, fed at the M7 pins with each SRAM at 3 mW added: 1.25% (7.9 mV) against 2%, after denser M5 straps over the macros (b06: 2.41%).
+     - Run on b08, b08e, b08c, b12, b13, b14, b16, the ECO's layout of b17 and the three layouts of b22, fed at the M7 pins with each SRAM at 3 mW added: 1.25% (7.9 mV) against 2%, after denser M5 straps over the macros (b06: 2.41%).
    * - R9
      - The floorplan check passes, and global routing of b07, b08, b08e, b08c, b10, b12, b14 and b16 reports no overflow. b08, b08e and b08c route with no marker. b12 and b13 kept one M4 spacing marker beside a tck trunk at sign-off, away from the macro channels, from the trunks' double width; with every clock net at its layer's own width, b14 and b16 have none at sign-off.
    * - R10

@@ -53,7 +53,8 @@ with it the outline: die 203.904 x 108.000 um, core 199.584 x 103.680 um,
 53.98% utilization at the floorplan. The floorplan check fails on any other
 die. Release 1.1 changes the RTL only through the patches in eco/queue_level,
 and Release 1.2 changes no RTL: its netlist is 1.1's with the spare and tie
-cells, which equivalence reads as unconnected cells.
+cells, and equivalence with 1.1's patched netlist and RTL passed with them in
+it.
 
 ## Targets and results
 
