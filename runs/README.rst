@@ -393,7 +393,7 @@ again unchanged. The sign-off's record check compares later runs with them.
      - release_1_1.rst, b21_signoff_excerpt.txt
    * - s1
      - e65f815 (spare ECO on a copy of b17's build folder)
-     - spares legalized at their group sites, tie nets routed, finish, views; SIGNOFF PASS uba_eco2 (30 passed); its build folder was lost with its machine, and b20 repeats the ECO
+     - spares legalized at their group sites, tie nets routed, finish, views; SIGNOFF PASS uba_eco2 (30 passed); its build folder was lost with its machine; b20 did not reach the ECO, and b22 repeats it with the same figures
      - +36.2 (func, capture)
      - 0
      - +8.2 (shift, FF)
