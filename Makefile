@@ -178,6 +178,7 @@ include flow/ci.mk
 include flow/signoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

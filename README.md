@@ -321,17 +321,18 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/uba.toml --only lock,design,bench,coverage,mutants`, the
-same with faults on the ECO's patched sources (signoff/uba_eco1.toml), the
+same with faults on the patched sources of the QUEUE_LEVEL ECO
+(signoff/uba_eco1.toml) and of the EVENT_STATUS ECO (signoff/uba_eco3.toml), the
 project's four-state and clock-controller simulations, the flow through global
 placement, `signoff run --early` on the globally placed database, and the
 floorplan and scan check (scripts/check_floorplan.tcl), which also fails on any
 die other than the frozen outline.
 
-The two sign-off steps and the simulations run beside the flow, and the early
-run and the floorplan check start together when the flow has ended, since both
-read build/uba/4_1_global.odb. Each step has its own thread count, set in
-flow/ci.mk, and no more than 14 threads are asked for at once on the 15-core
-build machine. A `NUM_THREADS` given to `make ci` has no effect. The flow keeps
+The three sign-off steps run beside the flow, the simulations start when ci-eco1
+has ended, and the early run and the floorplan check start together when the
+flow has ended, since both read build/uba/4_1_global.odb. Each step has its own
+thread count, set in flow/ci.mk, and no more than 14 threads are asked for at
+once on the 15-core build machine. A `NUM_THREADS` given to `make ci` has no effect. The flow keeps
 the default of 8 threads, so its checkpoints are those of a release build.
 
 | step | starts | threads | seconds |
@@ -371,6 +372,15 @@ The ECO's steps, each under build/eco1:
     make eco1 eco1-finish eco1-views               # splice, 1.0's repair rounds, finish and views
     make -f flow/layout.mk BUILD_DIR=build/eco1 views-check   # an own check on the ECO's layout
 
+The EVENT_STATUS ECO's function steps, each under build/eco3:
+
+    make eco3-source                               # 1.1's patched sources and the documents with the patches of eco/event_status in build/eco3/src
+    make eco3-cases                                # eco/event_status/cases.patch remade from the patched model, against 1.1's case files
+    make eco3-synth                                # the patched RTL through 1.0's synthesis script
+
+Its sign-off configuration is signoff/uba_eco3.toml, and its planted fault is
+eco/event_status/faults/event_status_fault.patch.
+
 The spare ECO's steps, each under build/eco2, on the QUEUE_LEVEL ECO's final database:
 
     make eco2 eco2-finish eco2-views eco2-picture  # spares and tie cells, tie nets routed, finish, views, spare map
@@ -389,7 +399,7 @@ count does. The hand-off views are listed in the integration notes.
 | rtl | the RTL, one module per file; top module `uba` |
 | views | simulation models of the three SRAM macros, on their LEF pins |
 | tb | the self-checking testbench (ten runs, and four more that count for coverage and mutants), and the formal check of consecutive drift updates |
-| eco | the QUEUE_LEVEL ECO (its patches on 1.0's sources and its script on 1.0's routed database), and the spare ECO on 1.1's routed database |
+| eco | the QUEUE_LEVEL ECO (its patches on 1.0's sources and its script on 1.0's routed database), the spare ECO on 1.1's routed database, and the EVENT_STATUS ECO's patches on 1.1's patched sources with its planted fault |
 | model | the reference model and the generator of the bench's cases |
 | tests | the project's own simulations; tests/cases holds generated inputs and the planted fault of the ECO |
 | constraints | an SDC for each mode and the clocks shared by all three |
