@@ -63,10 +63,15 @@ y = die.bottom - 0.06 * die.height()
 swatch = 0.02 * die.height()
 clock_picture = any(not top.shapes(indexes[kind]).is_empty() for kind in ["trunk", "gate", "controller"])
 legend = ["sink", "controller", "trunk", "clock", "gate"] if clock_picture else ["logic", "register", "buffer", "clock", "macro"]
-if eco_picture:
-    legend = ["logic", "register", "buffer", "clock", "macro", "eco"]
 labels = {}
 step = 0.13
+if eco_picture:
+    legend = ["logic", "register", "buffer", "clock", "macro", "eco"]
+# A metal-only ECO shows the spares that it used and its nets
+if eco_picture and "wire" in kinds:
+    legend = ["logic", "register", "macro", "eco", "wire"]
+    labels = {"eco": "spares used", "wire": "changed nets"}
+    step = 0.15
 if spare_picture:
     legend = ["macro", "spare_r", "spare_c", "spare_b"]
     labels = {"spare_r": "APB spares", "spare_c": "control spares", "spare_b": "base spares"}

@@ -145,4 +145,29 @@ if {[info exists ::env(PICTURE_SPARES)]} {
     }
     close $list
 }
+# With PICTURE_NETS set, each net that its list names as lines from its driver to its loads
+if {[info exists ::env(PICTURE_NETS)]} {
+    set list [open $::env(PICTURE_NETS)]
+    foreach name [split [read $list] \n] {
+        if {$name eq "" || [string match "#*" $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "picture: net $name is not in the layout"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [centre [[$driver getInst] getBBox]] x0 y0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [centre [[$iterm getInst] getBBox]] x1 y1
+                puts $channel [format "wire %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    close $list
+}
 close $channel

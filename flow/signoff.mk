@@ -1,9 +1,9 @@
 # SIGN-OFF
 # Release 1.0 to GDS, its sign-off and own scripts, then the QUEUE_LEVEL ECO on its
-# final database and the spare cells on the ECO's, each with its sign-off and the same
-# scripts on its layout. A release's checks run in the background while the next one is
-# built, since each ECO reads only the final database before it. All parts run even when
-# one fails, and the target fails if any did.
+# final database, the spare cells on the ECO's and the EVENT_STATUS ECO on the spares',
+# each with its sign-off and the same scripts on its layout. A release's checks run in
+# the background while the next one is built, since each ECO reads only the final
+# database before it. All parts run even when one fails, and the target fails if any did.
 SIGNOFF_SCRIPTS = clock-budget layout-check scan-shift slvt-share four-state controller-sim \
     controller-sim-final views-check
 # Scan shift and the four-state bench run on the routed netlist
@@ -17,7 +17,12 @@ ECO2_SCRIPTS = $(ECO1_SCRIPTS) spare-check
 ECO2_SCRIPT_SETTINGS = BUILD_DIR=$(ECO2_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
     SCAN_REPORT=$(BUILD_DIR)/scan_chains.rpt SCAN_NETLIST=$(ECO2_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO2_DIR)/6_final.v
 
-.PHONY: signoff signoff-uba signoff-eco1 signoff-eco2 eco1-all
+# The EVENT_STATUS ECO's flop lengthens one chain, which its own stitch report gives
+ECO3_SCRIPTS = $(ECO2_SCRIPTS)
+ECO3_SCRIPT_SETTINGS = BUILD_DIR=$(ECO3_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
+    SCAN_REPORT=$(ECO3_DIR)/scan_chains.rpt SCAN_NETLIST=$(ECO3_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO3_DIR)/6_final.v
+
+.PHONY: signoff signoff-uba signoff-eco1 signoff-eco2 signoff-eco3 eco1-all
 
 # The views are independent OpenROAD runs, four at a time
 signoff: finish
@@ -26,16 +31,24 @@ signoff: finish
 	$(MAKE) --no-print-directory signoff-uba > $(BUILD_DIR)/signoff_uba.log 2>&1 & \
 	uba=$$!; \
 	eco1=""; \
+	eco2=""; \
 	if $(MAKE) --no-print-directory eco1-all; then \
 	    $(MAKE) --no-print-directory signoff-eco1 > $(BUILD_DIR)/signoff_eco1.log 2>&1 & \
 	    eco1=$$!; \
-	    $(MAKE) --no-print-directory eco2-all && $(MAKE) --no-print-directory signoff-eco2 || failed=1; \
+	    if $(MAKE) --no-print-directory eco2-all; then \
+	        $(MAKE) --no-print-directory signoff-eco2 > $(BUILD_DIR)/signoff_eco2.log 2>&1 & \
+	        eco2=$$!; \
+	        $(MAKE) --no-print-directory eco3-all && $(MAKE) --no-print-directory signoff-eco3 || failed=1; \
+	    else \
+	        failed=1; \
+	    fi; \
 	else \
 	    failed=1; \
 	fi; \
 	wait $$uba || failed=1; \
 	cat $(BUILD_DIR)/signoff_uba.log; \
 	if [ -n "$$eco1" ]; then wait $$eco1 || failed=1; cat $(BUILD_DIR)/signoff_eco1.log; else failed=1; fi; \
+	if [ -n "$$eco2" ]; then wait $$eco2 || failed=1; cat $(BUILD_DIR)/signoff_eco2.log; else failed=1; fi; \
 	test $$failed -eq 0
 
 signoff-uba:
@@ -66,3 +79,6 @@ signoff-eco1: eco1-all
 
 signoff-eco2: eco2-all
 	$(call signoff_eco,eco2,$(ECO2_DIR),$(ECO2_SCRIPTS),$(ECO2_SCRIPT_SETTINGS))
+
+signoff-eco3: eco3-all
+	$(call signoff_eco,eco3,$(ECO3_DIR),$(ECO3_SCRIPTS),$(ECO3_SCRIPT_SETTINGS))

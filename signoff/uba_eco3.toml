@@ -145,10 +145,44 @@ reason = "the tester holds the resets released in test modes, and the first stag
 # FAULTS
 # The QUEUE_LEVEL fault patches build/eco1/src, which this bench does not read
 [[fault]]
-patch = "eco/event_status/faults/event_status_fault.patch"
+patch = "tests/cases/event_status_fault.patch"
 fails = "bench"
 
 [files]
 synth = "build/eco3/1_synth.v"
 odb = "build/eco3/6_final.odb"
 gds = "build/eco3/6_final.gds"
+
+# FROZEN
+# Release 1.2's final database, fill included. The change is made in metal on its
+# spares, so every cell and filler stays as it is.
+[frozen]
+start = "build/eco2/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_b56_flop_0"]
+reason = "the spare flop spare_b56_flop_0 holds REPORT_DROPPED, and its clock pin moves from its group's tie cell to sys_clk_leaf_57, the sys_clk leaf net nearest it"
+
+# ECO TARGETS
+# No cell is added, removed, moved or resized. The trial t3 routed 60 nets: the 26
+# spares' new nets, the old nets that they now read or that lost a load, and the tie
+# nets that lost a spare input. The router moved no other net aside. The bound allows
+# for a few such nets at a rebuild and no more.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 70

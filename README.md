@@ -381,7 +381,7 @@ The EVENT_STATUS ECO's function steps, each under build/eco3:
     make eco3-synth                                # the patched RTL through 1.0's synthesis script
 
 Its sign-off configuration is signoff/uba_eco3.toml, and its planted fault is
-eco/event_status/faults/event_status_fault.patch.
+tests/cases/event_status_fault.patch.
 
 The spare ECO's steps, each under build/eco2, on the QUEUE_LEVEL ECO's final database:
 
