@@ -20,7 +20,7 @@ LAYOUT_FLOORPLAN_ODB ?= $(BUILD_DIR)/2_floorplan.odb
 layout-check: $(BUILD_DIR)/6_final.gds
 	@PLACED_ODB=$(BUILD_DIR)/6_final.odb FLOORPLAN_ODB=$(LAYOUT_FLOORPLAN_ODB) ROUTED_DEF=$(BUILD_DIR)/6_final.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/layout_check.log 2>&1; \
-	    status=$$?; grep -E '^(MISS|die_um|aspect|floorplan_util|placed_util|signal_layers|routed|floorplan check)' $(BUILD_DIR)/layout_check.log; \
+	    status=$$?; grep -E '^(MISS|die_um|aspect|floorplan_util|placed_util|signal_layers|routed|[a-z_]*flops|chain|scan mux|unscanned|floorplan check)' $(BUILD_DIR)/layout_check.log; \
 	    test $$status -eq 0 || { echo "log: $(BUILD_DIR)/layout_check.log"; exit 1; }
 
 include tests/tests.mk

@@ -1,5 +1,6 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/pins.tcl
+source $script_dir/scan_element.tcl
 
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -273,31 +274,34 @@ if {[info exists ::env(ROUTED_DEF)]} {
 
 # SCAN
 # The controllers' own flops stay off the chains and may keep plain flops. So do the spare
-# flops, which are not scanned (specification, Spare cells).
+# flops, which are not scanned (specification, Spare cells). A spare flop that an ECO has
+# used (its clock pin is off the tie nets) must be on a chain, and is then a scan flop.
 set scan_flops {}
-set plain_flops 0
+set plain_flops {}
+set used_spare_flops {}
 set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         lappend scan_flops $inst
     } elseif {[string match DFFHQN* $master] && [regexp {^spare_[rcb][0-9]+_flop_[0-9]+$} [$inst getName]]} {
-        incr spare_flops
+        set clock [[$inst findITerm CLK] getNet]
+        set tie [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+        if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+            incr spare_flops
+        } else {
+            lappend used_spare_flops $inst
+        }
     } elseif {[string match DFFHQN* $master] && ![string match u_*_clock.* [$inst getName]]} {
-        incr plain_flops
+        lappend plain_flops $inst
     }
-}
-figure scan_flops [llength $scan_flops]
-figure plain_flops $plain_flops
-figure spare_flops $spare_flops
-if {[llength $scan_flops] == 0 || $plain_flops > 0} {
-    miss "$plain_flops functional flops are not scan flops"
 }
 
 # A chain runs from scan_in[i] through SI pins to scan_out[i]; buffers,
 # inverters and lockup latches may sit between the flops. A flop's output
 # also feeds functional buffers, so the SI pin or latch is searched for
-# breadth first through the buffers and inverters behind the net.
+# breadth first through the buffers and inverters behind the net. A plain flop
+# behind an ECO's scan mux (scan_element.tcl) is a stage of the chain as well.
 proc buffered_nets {net} {
     set nets [list $net]
     for {set i 0} {$i < [llength $nets] && [llength $nets] < 64} {incr i} {
@@ -316,17 +320,38 @@ proc buffered_nets {net} {
     return $nets
 }
 
+# The flop behind a scan mux whose scan data pin is the given one
+proc mux_flop {mux iterm} {
+    foreach output [$mux getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [scan_element_input [$load getInst]] eq $iterm} {
+                return [$load getInst]
+            }
+        }
+    }
+    return ""
+}
+
 proc next_stage {net} {
     foreach candidate [buffered_nets $net] {
         foreach iterm [$candidate getITerms] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        return [list $inst [$output getNet]]
-                    }
+            if {[string match AO22x* $master] && [scan_mux_data $inst] eq $pin} {
+                set inst [mux_flop $inst $iterm]
+                if {$inst eq ""} {
+                    continue
+                }
+            } elseif {!([string match SDFH* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D")} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    return [list $inst [$output getNet]]
                 }
             }
         }
@@ -373,26 +398,69 @@ foreach inst $scan_flops {
         incr stitched
     }
 }
-figure stitched_flops $stitched
-set chains 0
+set chain_lengths {}
+set chained_flops {}
 if {$stitched > 0} {
     for {set i 0} {$i < 8} {incr i} {
         set net [[$block findBTerm "scan_in\[$i\]"] getNet]
         set length 0
         while {$net ne "NULL" && [llength [set step [next_stage $net]]]} {
             lassign $step inst net
-            if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {![string match DLL* [[$inst getMaster] getName]]} {
                 incr length
+                lappend chained_flops $inst
             }
-            if {$length > [llength $scan_flops]} {
+            if {$length > [llength $scan_flops] + [llength $used_spare_flops]} {
                 break
             }
         }
         set ends_at_port [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$i\]"]}]
+        lappend chain_lengths [list $length $ends_at_port]
+    }
+}
+
+# Used spare flops and any other plain flop behind a scan mux count where the chains
+# found them
+set eco_scan_flops {}
+foreach inst [concat $used_spare_flops $plain_flops] {
+    if {$inst in $chained_flops} {
+        lappend eco_scan_flops $inst
+    }
+}
+set unscanned_spares {}
+foreach inst $used_spare_flops {
+    if {$inst ni $eco_scan_flops} {
+        lappend unscanned_spares $inst
+    }
+}
+set plain_count [expr {[llength $plain_flops] + [llength $used_spare_flops] - [llength $eco_scan_flops]}]
+figure scan_flops [expr {[llength $scan_flops] + [llength $eco_scan_flops]}]
+figure plain_flops $plain_count
+figure spare_flops $spare_flops
+if {[llength $used_spare_flops] > 0} {
+    figure used_spare_flops "[llength $used_spare_flops], [llength $unscanned_spares] on no chain"
+}
+foreach inst $eco_scan_flops {
+    figure "scan mux flop" [$inst getName]
+}
+foreach inst $unscanned_spares {
+    figure "unscanned spare flop" [$inst getName]
+}
+if {[llength $scan_flops] == 0 || $plain_count > 0} {
+    miss "$plain_count functional flops are not scan flops"
+}
+
+figure stitched_flops $stitched
+if {$stitched > 0} {
+    set chains 0
+    set i 0
+    foreach chain $chain_lengths {
+        lassign $chain length ends_at_port
         figure "chain $i" "$length flops[expr {$ends_at_port ? "" : ", not at scan_out"}]"
         if {$length > 0 && $ends_at_port} {
             incr chains
         }
+        incr i
     }
     if {$chains != 8} {
         miss "$chains complete scan chains, 8 planned"

@@ -1,4 +1,5 @@
 set scan_dir $::env(SCAN_DIR)
+source [file join [file dirname [info script]] scan_element.tcl]
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 
@@ -21,16 +22,20 @@ close $stubs
 
 # TRACE
 # Each chain is followed back from its scan_out port through buffers, inverters, the
-# lockup latch and the SI pins until it reaches its scan_in port
+# lockup latch and the SI pins until it reaches its scan_in port. A plain flop behind an
+# ECO's scan mux counts as a scan flop, and the trace goes on from the mux's scan data pin.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+    } elseif {[string match DFF* $master] && [scan_element_input $inst] ne ""} {
         incr scan_flops
     }
 }
 
 proc trace_chain {index} {
-    global block
+    global block eco_chains
     set bterm [$block findBTerm "scan_out\[$index\]"]
     if {$bterm eq "NULL"} {
         return -code error "no port scan_out\[$index\]"
@@ -55,6 +60,7 @@ proc trace_chain {index} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        set input ""
         if {[regexp {^(BUF|HB)} $master]} {
             set pin A
         } elseif {[string match INV* $master]} {
@@ -67,12 +73,25 @@ proc trace_chain {index} {
         } elseif {[string match DLL* $master]} {
             set pin D
             incr latches
+        } elseif {[string match DFF* $master]} {
+            set input [scan_element_input $inst]
+            if {$input eq ""} {
+                return -code error "chain $index: [$inst getName] ($master) on the path, its D pin fed by no scan mux"
+            }
+            if {[[$driver getMTerm] getName] eq "QN"} {
+                incr inversions
+            }
+            lappend flops [$inst getName]
+            dict lappend eco_chains $index [$inst getName]
         } else {
             return -code error "chain $index: [$inst getName] ($master) on the path"
         }
-        set net [[$inst findITerm $pin] getNet]
+        if {$input eq ""} {
+            set input [$inst findITerm $pin]
+        }
+        set net [$input getNet]
         if {$net eq "NULL"} {
-            return -code error "chain $index: [$inst getName]/$pin is open"
+            return -code error "chain $index: [[$input getInst] getName]/[[$input getMTerm] getName] is open"
         }
         if {[llength $flops] > 100000} {
             return -code error "chain $index: loop"
@@ -86,6 +105,7 @@ proc trace_chain {index} {
 }
 
 set chains {}
+set eco_chains [dict create]
 set traced_flops 0
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
     set chain [trace_chain $index]
@@ -152,6 +172,9 @@ close $table
 
 if {$report_path eq ""} {
     puts "trace: no stitch report, so the traced lengths are expected"
+}
+dict for {index names} $eco_chains {
+    puts "trace: chain $index, behind a scan mux: [join $names {, }]"
 }
 puts "trace: $traced_flops of $scan_flops scan flops on [llength $chains] chains"
 if {$failures > 0} {

@@ -9,6 +9,20 @@ if {![file isfile $odb_file] || ![file readable $odb_file]} {
 read_db $odb_file
 set block [ord::get_db_block]
 
+# A spare is used once an output pin has a net or an input pin is off its group's tie nets
+proc spare_state {inst group} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$iterm isOutputSignal] || [$iterm isInputSignal] && ![regexp "^spare_${group}_zero\\d+\$" [$net getName]]} {
+            return used
+        }
+    }
+    return free
+}
+
 # CELL CENTRES
 # Ties count as standard cells. Fill, taps, endcaps and macros are left out, and so is
 # any other class, which is counted so that it shows in the log.
@@ -23,7 +37,14 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        puts $out [join [list [$inst getName] [$master getName] $x $y [$inst getPlacementStatus]] \t]
+        set state -
+        set name [$inst getName]
+        if {[string match spare_* $name] && ![regexp {^spare_[rcb]\d+_tie\d+$} $name]} {
+            set group ""
+            regexp {^spare_([rcb]\d+)_} $name -> group
+            set state [spare_state $inst $group]
+        }
+        puts $out [join [list $name [$master getName] $x $y [$inst getPlacementStatus] $state] \t]
         incr cells
     } elseif {[$master isBlock]} {
         incr excluded(macros)

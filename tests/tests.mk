@@ -58,7 +58,7 @@ spare-check:
 	@{ SPARE_ODB=$(SPARE_ODB) SPARE_CELLS=$(BUILD_DIR)/spare_cells.txt \
 	    openroad -no_init -no_splash -exit -threads 1 scripts/spare_check.tcl && \
 	    python3 scripts/spare_check.py $(BUILD_DIR)/spare_cells.txt; } > $(BUILD_DIR)/spare_check.log 2>&1; \
-	    status=$$?; grep -E '^(database|excluded|cells|spares|groups|ties|kind|inv|nand2|nor2|aoi|oai|xor|mux|buf|flop|error) ' \
+	    status=$$?; grep -E '^(database|excluded|cells|spares|used|groups|ties|kind|inv|nand2|nor2|aoi|oai|xor|mux|buf|flop|miss|error) ' \
 	    $(BUILD_DIR)/spare_check.log; \
 	    if test $$status -eq 0 && test "$$(tail -n 1 $(BUILD_DIR)/spare_check.log)" = "spare-check: PASS"; then \
 	        echo "spare-check: PASS"; \
