@@ -3,7 +3,8 @@ Own checks against bad inputs
 
 Every check that the project writes was run once on an input made to fail it.
 Each bad input was a scratch copy, never committed, except the two DEF files
-of the routing-layer check, which lie in tests/cases.
+of the routing-layer check and the script that writes the EVENT_STATUS copy
+(scan_mux_off_enable.tcl), which lie in tests/cases.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +130,20 @@ of the routing-layer check, which lie in tests/cases.
        example func SS input setup at grant_tdata[63], 45.2 ps on the netlist
        and 84.7 ps on the model, and shift FF input hold at rx_data[6], 8.2 ps
        and 17.8 ps. Every output line passed.
+   * - make scan-shift with SCAN_REPORT
+     - the trial layout of EVENT_STATUS (1.3) against Release 1.0's stitch
+       report, whose chain 7 holds 786 flops
+     - exit 1: chain 7 traced at 787 flops, and 75 of 164 bits wrong in the
+       shift simulation
+   * - make scan-shift
+     - a copy of that layout whose scan mux select is moved from the scan
+       enable to sys_reset
+     - exit 1 before simulation: spare_r45_flop_0 on chain 7, its D pin fed
+       by no scan mux
+   * - make layout-check
+     - the same copy
+     - exit 1: spare_r45_flop_0 counted as an unscanned flop, 7 complete
+       scan chains
 
 Spare-cell check
 ----------------
