@@ -70,7 +70,7 @@ if eco_picture:
 # A metal-only ECO shows the spares that it used and its nets
 if eco_picture and "wire" in kinds:
     legend = ["logic", "register", "macro", "eco", "wire"]
-    labels = {"eco": "spares used", "wire": "changed nets"}
+    labels = {"eco": "spares used", "wire": "new connections"}
     step = 0.15
 if spare_picture:
     legend = ["macro", "spare_r", "spare_c", "spare_b"]

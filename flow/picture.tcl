@@ -124,6 +124,7 @@ if {[info exists ::env(PICTURE_ECO)]} {
             error "picture: [lindex [split $line \t] 0] is not in the layout"
         }
         puts $channel [box_line eco [$inst getBBox]]
+        dict set eco_cells [$inst getName] 1
     }
     close $list
 }
@@ -145,8 +146,12 @@ if {[info exists ::env(PICTURE_SPARES)]} {
     }
     close $list
 }
-# With PICTURE_NETS set, each net that its list names as lines from its driver to its loads
+# With PICTURE_NETS set, each net that its list names as straight lines from its driver to those
+# of its loads that PICTURE_ECO names, or to all of them if the driver is one
 if {[info exists ::env(PICTURE_NETS)]} {
+    if {![info exists eco_cells]} {
+        error "picture: PICTURE_NETS needs PICTURE_ECO"
+    }
     set list [open $::env(PICTURE_NETS)]
     foreach name [split [read $list] \n] {
         if {$name eq "" || [string match "#*" $name]} {
@@ -161,8 +166,9 @@ if {[info exists ::env(PICTURE_NETS)]} {
             continue
         }
         lassign [centre [[$driver getInst] getBBox]] x0 y0
+        set new_driver [dict exists $eco_cells [[$driver getInst] getName]]
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
+            if {[$iterm isInputSignal] && ($new_driver || [dict exists $eco_cells [[$iterm getInst] getName]])} {
                 lassign [centre [[$iterm getInst] getBBox]] x1 y1
                 puts $channel [format "wire %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
             }
