@@ -132,37 +132,49 @@ proc worst_arc {arcs {pins *}} {
     return $worst
 }
 
-# Worst slack of each port kind, as a dict kind -> {slack port}, with an empty value where
-# no path was timed
-proc port_kind_slacks {inputs outputs} {
-    set figures {}
-    foreach {kind delay side ports} [list "input setup" max -from $inputs "input hold" min -from $inputs \
-            "output setup" max -to $outputs "output hold" min -to $outputs] {
-        set worst {}
-        foreach path_end [find_timing_paths $side $ports -path_delay $delay -group_path_count 1] {
-            if {[$path_end is_unconstrained]} {
-                continue
-            }
-            set slack [sta::time_sta_ui [$path_end slack]]
-            set point [expr {$side eq "-from" ? "startpoint" : "endpoint"}]
-            if {$worst eq {} || $slack < [lindex $worst 0]} {
-                set worst [list $slack [get_full_name [get_property $path_end $point]]]
+# Slack of each timed port, as a dict kind -> port -> ps. A port's slack is that of its
+# worst path: for an input its setup or hold checks, for an output its late or early
+# arrival against the output delay. Ports that no path times are left out.
+proc port_slacks {inputs outputs} {
+    set slacks {}
+    foreach {kind property ports} [list "input setup" slack_max $inputs "input hold" slack_min $inputs \
+            "output setup" slack_max $outputs "output hold" slack_min $outputs] {
+        dict set slacks $kind {}
+        foreach port $ports {
+            set slack [get_property $port $property]
+            if {[string is double -strict $slack] && abs($slack) < 1e20} {
+                dict set slacks $kind [get_full_name $port] $slack
             }
         }
-        dict set figures $kind $worst
     }
-    return $figures
+    return $slacks
+}
+
+# Port and slack of the lowest slack in a dict port -> ps
+proc lowest_slack {slacks} {
+    set lowest {}
+    dict for {port slack} $slacks {
+        if {$lowest eq {} || $slack < [lindex $lowest 1]} {
+            set lowest [list $port $slack]
+        }
+    }
+    return $lowest
 }
 
 # Data ports of the block that both the netlist and the model time. In func and capture
 # the netlist holds scan_en low by case analysis, while the model was written with the
-# scan pins free, so the scan ports are left out there.
+# scan pins free, so the scan ports are left out there. Ports held by case analysis and
+# ports that connect to nothing are left out too, because the timer gives them a slack
+# without any path.
 proc timed_ports {direction mode} {
     set ports {}
     foreach port [get_ports -filter "direction == $direction"] {
         set name [get_full_name $port]
-        if {[sta::is_clock_src [sta::get_port_pin $port]]
-                || ($mode ne "shift" && [string match scan_* $name])} {
+        set pin [sta::get_port_pin $port]
+        if {[sta::is_clock_src $pin]
+                || ($mode ne "shift" && [string match scan_* $name])
+                || [sta::pin_case_logic_value $pin] in {0 1}
+                || [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
             continue
         }
         lappend ports $port
@@ -331,22 +343,23 @@ switch -glob $step {
 
         # Crossings without a common period are bounded by their max delays, so the
         # timer's notes on them are only counted
-        set output [quiet_run {set figures [port_kind_slacks [timed_ports input $mode] [timed_ports output $mode]]}]
+        set output [quiet_run {set slacks [port_slacks [timed_ports input $mode] [timed_ports output $mode]]}]
         if {[regexp {ERROR} $output]} {
             report_check 0 "$label port timing" [first_problem $output]
             finish
         }
         puts [format "info  %-28s %d messages, first: %s" "$label messages" \
             [regexp -all -line {WARNING|Warning} $output] [first_problem $output]]
-        dict for {kind worst} $figures {
-            if {$worst eq {}} {
-                report_check 0 "$label $kind" "no path"
+        dict for {kind by_port} $slacks {
+            if {[dict size $by_port] == 0} {
+                report_check 0 "$label $kind" "no port timed"
             } else {
-                puts [format "info  %-28s %.1f ps at %s" "$label $kind" {*}$worst]
+                puts [format "info  %-28s %d ports, worst %.1f ps at %s" "$label $kind" [dict size $by_port] \
+                    {*}[lreverse [lowest_slack $by_port]]]
             }
         }
         set channel [open $work/block_${mode}_$corner.txt w]
-        puts $channel $figures
+        puts $channel $slacks
         close $channel
     }
     lib_* {
@@ -502,7 +515,7 @@ switch -glob $step {
             }
         }
 
-        # Each port kind against the netlist with its SPEF. The model may read worse, never
+        # Every port against the netlist with its SPEF. The model may read worse, never
         # better by more than 1 ps.
         set block_file $work/block_${mode}_$corner.txt
         if {![file exists $block_file]} {
@@ -512,23 +525,44 @@ switch -glob $step {
         set channel [open $block_file]
         set netlist [read $channel]
         close $channel
-        set output [quiet_run {set model [port_kind_slacks [timed_ports input $mode] [timed_ports output $mode]]}]
+        set output [quiet_run {set model [port_slacks [timed_ports input $mode] [timed_ports output $mode]]}]
         if {[first_problem $output] ne ""} {
             report_check 0 "$label port timing" [first_problem $output]
             finish
         }
+        set compared 0
+        set better 0
         foreach kind {"input setup" "input hold" "output setup" "output hold"} {
-            set block [expr {[dict exists $netlist $kind] ? [dict get $netlist $kind] : {}}]
-            set wrapped [dict get $model $kind]
-            if {$block eq {} || $wrapped eq {}} {
-                report_check 0 "$label $kind" "netlist: [expr {$block eq {} ? "no path" : $block}], model: [expr {$wrapped eq {} ? "no path" : $wrapped}]"
+            if {![dict exists $netlist $kind] || [dict size [dict get $netlist $kind]] == 0} {
+                report_check 0 "$label $kind" "no port timed on the netlist"
                 continue
             }
-            lassign $block block_slack block_port
-            lassign $wrapped model_slack model_port
-            report_check [expr {$model_slack <= $block_slack + 1.0}] "$label $kind" \
-                [format "netlist %.1f ps at %s, model %.1f ps at %s" $block_slack $block_port $model_slack $model_port]
+            set block_slacks [dict get $netlist $kind]
+            set model_slacks [dict get $model $kind]
+            set worse {0 none}
+            dict for {port block_slack} $block_slacks {
+                incr compared
+                if {![dict exists $model_slacks $port]} {
+                    report_check 0 "$label $kind" [format "%s netlist %.1f ps, untimed around the model" $port $block_slack]
+                    incr better
+                    continue
+                }
+                set model_slack [dict get $model_slacks $port]
+                set gap [expr {$model_slack - $block_slack}]
+                if {$gap > 1.0} {
+                    report_check 0 "$label $kind" [format "%s netlist %.1f ps, model %.1f ps, %.1f ps better" \
+                        $port $block_slack $model_slack $gap]
+                    incr better
+                } elseif {-$gap > [lindex $worse 0]} {
+                    set worse [list [expr {-$gap}] $port]
+                }
+            }
+            lassign [lowest_slack $block_slacks] block_port block_slack
+            set model_worst [expr {[dict size $model_slacks] ? [format "%.1f ps at %s" {*}[lreverse [lowest_slack $model_slacks]]] : "none"}]
+            puts [format "info  %-28s %d ports, worst netlist %.1f ps at %s, model %s, model worse by up to %.1f ps at %s" \
+                "$label $kind" [dict size $block_slacks] $block_slack $block_port $model_worst {*}$worse]
         }
+        report_check [expr {$better == 0}] "$label per port" "$better of $compared port checks read better around the model"
     }
     default {
         error "unknown step $step"
