@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/clock_cells.tcl
+source flow/corner_libs.tcl
 set design $::env(DESIGN)
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
@@ -50,18 +51,6 @@ proc read_kit_lefs {} {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
-    }
-}
-
-proc read_kit_libs {corner} {
-    global cell_libs macro_libs platform_dir
-    source $platform_dir/liberty_suppressions.tcl
-    foreach lib $cell_libs {
-        regsub {_SS_} $lib "_${corner}_" lib
-        read_liberty $lib
-    }
-    foreach lib $macro_libs {
-        read_liberty $lib
     }
 }
 
@@ -119,6 +108,32 @@ proc liberty_arcs {file} {
         }
     }
     return $arcs
+}
+
+# Delay tables of the clock-to-output arcs in a Liberty file, as a dict
+# {pin clock_pin timing_type table} -> values in ps
+proc output_tables {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set tables {}
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {values\("([^"]+)"\)} $line -> values]} {
+            if {[string match *_edge $type] && $table in {cell_rise cell_fall}} {
+                dict set tables [list $pin $related $type $table] [split [string map {" " ""} $values] ,]
+            }
+        } elseif {[regexp {^\s*(\w+)\s*\([^)]*\)\s*\{} $line -> table]} {
+        }
+    }
+    return $tables
 }
 
 # Pin and value of the largest arc in a dict pin -> ps, among pins, or none
@@ -270,7 +285,7 @@ switch -glob $step {
     }
     netlist {
         # NETLIST LINKED ON THE KIT
-        read_kit_libs SS
+        read_corner_libs SS
         read_kit_lefs
         set output [quiet_run {read_verilog $views/$design.v; link_design $design}]
         report_check [expr {[first_problem $output] eq ""}] "netlist link" "$views/$design.v [first_problem $output]"
@@ -311,7 +326,7 @@ switch -glob $step {
         # The port-only SDC, or the block's own flat SDC (mode func_flat and so on)
         set mode [string range $step 4 end]
         set sdc_file $views/${design}_$mode.sdc
-        read_kit_libs SS
+        read_corner_libs SS
         read_kit_lefs
         read_verilog $views/$design.v
         link_design $design
@@ -324,11 +339,11 @@ switch -glob $step {
         # THE BLOCK'S OWN TIMING
         # Netlist and SPEF with the mode's SDC at one corner, read as in the OpenROAD run that
         # writes the model: in func the scan pins stay free, because OpenSTA passes no edge
-        # through a clock gate held open by case analysis. The worst slack of each port kind
-        # is what the model of the same mode and corner is held to.
+        # through a clock gate held open by case analysis. Each port's slack is what the
+        # models of the same mode and corner are held to.
         lassign [split $step _] -> corner mode
         set label "netlist $mode $corner"
-        read_kit_libs $corner
+        read_corner_libs $corner
         read_kit_lefs
         read_verilog $views/$design.v
         link_design $design
@@ -364,24 +379,74 @@ switch -glob $step {
     }
     lib_* {
         # LIBERTY AND SDC AROUND AN INSTANCE
-        # Each mode's model with its own port-only SDC. SS and FF must meet every budget,
-        # TT is only printed.
+        # The two models of a mode and corner with their port-only SDC. SS and FF must meet
+        # every budget, TT is only printed.
         lassign [split $step _] -> corner mode
         set lib_file $views/${design}_${mode}_$corner.lib
+        set early_file $views/${design}_${mode}_${corner}_early.lib
         set sdc_file $views/${design}_${mode}_$corner.sdc
         set label "lib $mode $corner"
-        read_kit_libs $corner
-        set output [quiet_run {read_liberty $lib_file}]
-        report_check [expr {[first_problem $output] eq ""}] "$label read" "$lib_file [first_problem $output]"
+        read_corner_libs $corner
+        set kit_libs [lmap lib [get_libs *] {get_name $lib}]
+        foreach {name file} [list read $lib_file "early read" $early_file] {
+            set output [quiet_run {read_liberty $file}]
+            report_check [expr {[first_problem $output] eq ""}] "$label $name" "$file [first_problem $output]"
+        }
         set cell [get_lib_cells -quiet */$design]
-        if {$cell eq ""} {
-            report_check 0 "$label cell" "no cell $design"
+        if {[llength $cell] != 2} {
+            report_check 0 "$label cell" "[llength $cell] cells $design, one late and one early expected"
             finish
         }
         read_kit_lefs
         read_lef $lef_file
         read_verilog $wrapper
         link_design ${design}_top
+
+        # The late model serves max paths and the early one min paths, as the top reads them
+        set output [quiet_run {define_scene ${mode}_$corner -mode default \
+            -liberty_max [concat $kit_libs ${design}_${mode}_$corner] \
+            -liberty_min [concat $kit_libs ${design}_${mode}_${corner}_early]}]
+        report_check [expr {[first_problem $output] eq ""}] "$label scene" \
+            "late ${design}_${mode}_$corner, early ${design}_${mode}_${corner}_early [first_problem $output]"
+
+        # Every early clock-to-output table at or below its late one, and the timer's min arc
+        # taken from the early model where the two lie furthest apart
+        set late_tables [output_tables $lib_file]
+        set early_tables [output_tables $early_file]
+        set widest {-1 {}}
+        set later {}
+        dict for {key late} $late_tables {
+            if {![dict exists $early_tables $key] || [llength [dict get $early_tables $key]] != [llength $late]} {
+                lappend later "[lindex $key 0] (no early table)"
+                continue
+            }
+            set gaps [lmap early [dict get $early_tables $key] value $late {expr {$value - $early}}]
+            if {[tcl::mathfunc::min {*}$gaps] < -0.001} {
+                lappend later [lindex $key 0]
+            }
+            if {[lindex $key 3] eq "cell_rise" && [tcl::mathfunc::min {*}$gaps] > [lindex $widest 0]} {
+                set widest [list [tcl::mathfunc::min {*}$gaps] $key [tcl::mathfunc::max {*}$gaps]]
+            }
+        }
+        report_check [expr {[dict size $late_tables] > 0 && [dict size $early_tables] == [dict size $late_tables] && [llength $later] == 0}] \
+            "$label early tables" "[dict size $early_tables] early and [dict size $late_tables] late clock-to-output tables, later than the late one: [llength $later] [lrange $later 0 3]"
+        lassign $widest least key most
+        if {$key eq {}} {
+            report_check 0 "$label early arcs used" "no clock-to-output arc"
+        } else {
+            lassign $key pin related
+            set edge [get_timing_edges -from u_$design/$related -to u_$design/$pin]
+            set used 0
+            set detail "no timing edge from $related to $pin"
+            if {[llength $edge] == 1} {
+                set early [get_property $edge delay_min_rise]
+                set late [get_property $edge delay_max_rise]
+                set used [expr {$late - $early >= $least - 0.01 && $late - $early <= $most + 0.01}]
+                set detail [format "%s from %s rising: timer %.1f ps early, %.1f ps late, files %.1f to %.1f ps apart" \
+                    $pin $related $early $late $least $most]
+            }
+            report_check $used "$label early arcs used" $detail
+        }
         set supplies [lmap mterm [[[ord::get_db] findMaster $design] getMTerms] {
             expr {[$mterm getSigType] in {POWER GROUND} ? [$mterm getName] : [continue]}
         }]
@@ -540,6 +605,7 @@ switch -glob $step {
             set block_slacks [dict get $netlist $kind]
             set model_slacks [dict get $model $kind]
             set worse {0 none}
+            set ahead {0 none}
             dict for {port block_slack} $block_slacks {
                 incr compared
                 if {![dict exists $model_slacks $port]} {
@@ -555,12 +621,14 @@ switch -glob $step {
                     incr better
                 } elseif {-$gap > [lindex $worse 0]} {
                     set worse [list [expr {-$gap}] $port]
+                } elseif {$gap > [lindex $ahead 0]} {
+                    set ahead [list $gap $port]
                 }
             }
             lassign [lowest_slack $block_slacks] block_port block_slack
             set model_worst [expr {[dict size $model_slacks] ? [format "%.1f ps at %s" {*}[lreverse [lowest_slack $model_slacks]]] : "none"}]
-            puts [format "info  %-28s %d ports, worst netlist %.1f ps at %s, model %s, model worse by up to %.1f ps at %s" \
-                "$label $kind" [dict size $block_slacks] $block_slack $block_port $model_worst {*}$worse]
+            puts [format "info  %-28s %d ports, worst netlist %.1f ps at %s, model %s, model worse by up to %.1f ps at %s, better by up to %.1f ps at %s" \
+                "$label $kind" [dict size $block_slacks] $block_slack $block_port $model_worst {*}$worse {*}$ahead]
         }
         report_check [expr {$better == 0}] "$label per port" "$better of $compared port checks read better around the model"
     }

@@ -6,19 +6,10 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/kit.tcl
 source $flow_dir/clock_cells.tcl
+source $flow_dir/corner_libs.tcl
 set corner $::env(CORNER)
 read_db $::env(LAYOUT)
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $cell_libs {
-    regsub {_SS_} $lib "_${corner}_" lib
-    if {![file exists $lib]} {
-        error "no $corner library for $lib"
-    }
-    read_liberty $lib
-}
-foreach lib $macro_libs {
-    read_liberty $lib
-}
+read_corner_libs $corner
 set cells [get_cells spare_*]
 if {[llength $cells] == 0} {
     error "no spare or tie cell in $::env(LAYOUT)"

@@ -1,22 +1,10 @@
 source flow/kit.tcl
 source flow/clock_cells.tcl
+source flow/corner_libs.tcl
 set corner $::env(SDF_CORNER)
 set netlist $::env(SDF_NETLIST)
 set spef $::env(SDF_SPEF)
-
-# LIBRARIES OF ONE CORNER
-# The macros have a typical view only, which stands in at both corners
-source $platform_dir/liberty_suppressions.tcl
-foreach lib $cell_libs {
-    regsub {_SS_} $lib "_${corner}_" lib
-    if {![file exists $lib]} {
-        error "no $corner library for $lib"
-    }
-    read_liberty $lib
-}
-foreach lib $macro_libs {
-    read_liberty $lib
-}
+read_corner_libs $corner
 
 # NETLIST AND PARASITICS
 read_lef $tech_lef

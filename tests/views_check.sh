@@ -14,7 +14,7 @@ failed=0
 names="$DESIGN.gds $DESIGN.lef $DESIGN.v $DESIGN.spef ${DESIGN}_pins.tsv"
 for mode in $modes; do
     for corner in $corners; do
-        names="$names ${DESIGN}_${mode}_$corner.lib ${DESIGN}_${mode}_$corner.sdc"
+        names="$names ${DESIGN}_${mode}_$corner.lib ${DESIGN}_${mode}_${corner}_early.lib ${DESIGN}_${mode}_$corner.sdc"
     done
     names="$names ${DESIGN}_${mode}_flat.sdc"
 done
