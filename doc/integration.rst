@@ -189,9 +189,11 @@ build/eco2/views, with the same names:
    * - uba_func_flat.sdc, uba_shift_flat.sdc, uba_capture_flat.sdc
      - each mode's constraints of the block itself, for the netlist and SPEF
    * - uba_MODE_CORNER.lib, nine files (uba_func_SS.lib and so on)
-     - timing model of one mode at one corner
+     - late timing model of one mode at one corner, for max paths
+   * - uba_MODE_CORNER_early.lib, nine files (uba_func_SS_early.lib and so on)
+     - early timing model of the same mode and corner, for min paths
    * - uba_MODE_CORNER.sdc, nine files (uba_func_SS.sdc and so on)
-     - the mode's constraints at the ports, for the model of the same name
+     - the mode's constraints at the ports, for the two models of the same mode and corner
    * - uba_pins.tsv
      - pins
 
@@ -221,6 +223,65 @@ bound from tck to sys_clk:
      - 964.5 - 2204.9 = -1240.4
    * - slack
      - -5250.2
+
+Each mode and corner has two models of the cell uba. The late model
+(uba_MODE_CORNER.lib) serves the max paths and the early model
+(uba_MODE_CORNER_early.lib) the min paths. They differ only in their
+clock-to-output tables and their input pin capacitances, so the top must read
+both:
+
+.. list-table:: Models the top reads
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - max paths: input setup, output late arrival
+     - min paths: input hold, output early arrival
+   * - func
+     - SS
+     - uba_func_SS.lib
+     - uba_func_SS_early.lib
+   * - func
+     - TT
+     - uba_func_TT.lib
+     - uba_func_TT_early.lib
+   * - func
+     - FF
+     - uba_func_FF.lib
+     - uba_func_FF_early.lib
+   * - shift
+     - SS
+     - uba_shift_SS.lib
+     - uba_shift_SS_early.lib
+   * - shift
+     - TT
+     - uba_shift_TT.lib
+     - uba_shift_TT_early.lib
+   * - shift
+     - FF
+     - uba_shift_FF.lib
+     - uba_shift_FF_early.lib
+   * - capture
+     - SS
+     - uba_capture_SS.lib
+     - uba_capture_SS_early.lib
+   * - capture
+     - TT
+     - uba_capture_TT.lib
+     - uba_capture_TT_early.lib
+   * - capture
+     - FF
+     - uba_capture_FF.lib
+     - uba_capture_FF_early.lib
+
+In OpenSTA the two go into the scene of their mode and corner, each list with
+the kit's libraries of that corner, for example ``define_scene func_SS -mode
+func -liberty_max {... uba_func_SS} -liberty_min {... uba_func_SS_early}``.
+views-check reads them this way. In a session with a single scene,
+``read_liberty -max`` and ``read_liberty -min`` do the same. A top that reads
+the late model alone gives the min paths the longest clock-to-output, which on
+Release 1.2 read the hold check at grant_tready up to 44.4 ps better than on
+the block (func, SS).
 
 Each model is written by OpenSTA (write_timing_model) from the final netlist
 and SPEF, with the mode's SDC, in an OpenROAD run that loads only its own
@@ -255,25 +316,47 @@ are raised after writing:
 
 The arc of a path counts from the first load of its data port and of its clock
 port, so the drivers themselves stay out of it, and the top adds its own once.
-The model's arc is at least the underated arc of the worst path, so the raised
-arc is never less than the block's arc on that path. A few arcs have no timed
-path on the netlist, because the SDC leaves them untimed (scan_en against
-sys_clk for hold in func). They take the largest raise of their pin. On b22 at
-SS the raises reach 51.4 ps for setup and 36.2 ps for hold at the APB address
-inputs in shift and capture, and 134.6 ps and 56.4 ps at scan_en in func, whose
-path to the sys_clk registers runs through about 2.4 ns of buffers.
+The clock's first load is taken at its early arrival for setup and at its late
+arrival for hold, since the top drives the early model's pin capacitance on
+min paths and the late model's on max paths. The model's arc is at least the
+underated arc of the worst path, so the raised arc is never less than the
+block's arc on that path. A few arcs have no timed path on the netlist,
+because the SDC leaves them untimed (scan_en against sys_clk for hold in
+func). They take the largest raise of their pin.
 
-The clock-to-output arcs keep the delay that write_timing_model gives them.
-One Liberty table serves both the late and the early check, so a raise for the
-late side would make the early side optimistic by as much. These arcs take
-their OCV from the port-only SDC instead, whose 5% applies to them late and
-early as it does to every cell and net on the netlist. No SRAM starts a path to
-an output, so the SRAMs' further 10% has nothing to add there. The view stops
-if a later netlist puts an SRAM on such a path.
+Every set_max_delay of the SDCs has -ignore_clock_latency. Around the model it
+drops the latency up to the clock pin, but not the insertion that the setup arc
+subtracts inside the model. A path under such a bound is therefore counted on
+the block without its capture clock, and its raise carries the insertion. On
+Release 1.2 the setup arcs of the three reset inputs read 128 to 244 ps better
+than the netlist before this was done.
 
-Each model's Liberty comment says which arcs carry the derates. The model as
-write_timing_model wrote it is kept beside the views, in the build folder's
-views_underated.
+Written from b22's layout, the largest raises at SS are 350.5 ps for setup at
+scan_en in func, under its 5 ns bound, and 249.2 to 259.6 ps at rx_rst_n in
+shift and capture. For hold they are 36.2 ps at the APB address inputs in
+shift and capture and 56.4 ps at scan_en in func, whose path to the sys_clk
+registers runs through about 2.4 ns of buffers.
+
+The late model's clock-to-output arcs keep the delay that write_timing_model
+gives them, the longest path from the clock port to each output. The early
+model lowers each of these tables by the difference between the late and the
+early arrival at its output, both taken as the model was written (no derate, no
+drivers, 4 fF at the output). Its arcs are thus the shortest paths. Both take
+their OCV from the port-only SDC, whose 5% applies to the late arcs late and to
+the early arcs early, as it does to every cell and net on the netlist. On b22's
+layout the two lie up to 92.6 ps apart at SS (grant_tready in shift). No SRAM
+starts a path to an output, so the SRAMs' further 10% has nothing to add
+there. The view stops if a later netlist puts an SRAM on such a path.
+
+The early model's input pins carry the early load of their net, the pins'
+minimum capacitance with the wire, where the late model carries the maximum
+(2.13 fF against 2.91 fF at scan_en). With the late load on min paths, the
+top's BUFx2 at scan_en was 2.3 ps slower than on the netlist, and shift input
+hold read 2.4 ps better around the model.
+
+Each model's Liberty comment says which of the two it is and which arcs carry
+the derates. The model as write_timing_model wrote it is kept beside the
+views, in the build folder's views_underated.
 
 Port-only SDCs
 ~~~~~~~~~~~~~~
@@ -287,14 +370,26 @@ ahead of that edge by the reference register's arrival:
   no source latency is added on the port side.
 - Every clock that reaches a register has a negative source latency. The early
   latency is minus the late arrival at the reference register, and the late
-  latency is minus the early arrival. Each check then sees the reference edge
-  that the flat SDC gives it.
+  latency is minus the early arrival. Each input check then sees the reference
+  edge that the flat SDC gives it.
+- Every output's min delay is raised by the late less the early arrival of its
+  clock (26.9 ps for tck in shift at FF). The netlist counts a budget from the
+  reference arrival on its own path's side, late for setup and early for hold,
+  but an output's hold check launches on the early latency. The raise moves it
+  back to the early arrival.
 
 The arrivals are taken at each mode's and corner's own reference register, in
 the OpenROAD run that writes the model, with the block's derates and port
 drivers as the sign-off reads them. Everything else is the flat SDC, without the
 case analysis on the controllers' select pins, which follows from the ports,
 and without the SRAM derates, since no SRAM is left around the model.
+
+Output setup keeps the late latency and so counts from the early arrival,
+which reads every output worse than the netlist by the difference of the two
+arrivals. In a trial on b22's func models with every output's max delay
+lowered by that difference, all 175 outputs read better than the netlist, by
+4.9 to 5.3 ps at SS and 2.1 to 2.3 ps at FF. The late clock-to-output arcs
+lack that much for a reason we have not traced, so the difference stays.
 
 The table gives Release 1.2's arrivals (b22). They differ from Release
 1.1's by 0.1 ps at most, except tck in shift at TT, whose reference register
@@ -378,18 +473,25 @@ names the real clocks and would have to be repeated for it.
 Models against the netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-views-check reads every model around an instance with its own port-only SDC.
-It fails unless the worst setup and hold slack are 0 or more at SS and at FF,
-and it only prints them at TT.
+views-check reads the two models of each mode and corner around an instance
+with their port-only SDC, the late one for max paths and the early one for min
+paths. It fails unless the worst setup and hold slack are 0 or more at SS and
+at FF, and it only prints them at TT. It also fails if an early
+clock-to-output table lies above its late one, or if the timer's early and
+late arcs at the output where the two models lie furthest apart are not as far
+apart as in the files.
 
 It also times the netlist with the SPEF and the mode's SDC at each corner, in
-func with scan_mode and scan_en free as the models are written, and takes the
-worst slack over the ports of each kind, both around the model and on the
-netlist. In func and capture the scan ports are left out, since the netlist
-holds scan_en there and the model's scan arcs stay. The check fails wherever a
-model reads a kind more than 1 ps better than the netlist.
+func with scan_mode and scan_en free as the models are written, and compares
+every port's slack around the model with the netlist's: setup and hold at each
+input, and the late and the early arrival at each output. In func and capture
+the scan ports are left out, since the netlist holds scan_en there and the
+model's scan arcs stay. Ports that connect to nothing (ten grant_tdata bits)
+and ports held by case analysis are left out too. The check fails wherever a
+port reads more than 1 ps better around the model, with a line for each such
+port.
 
-.. list-table:: Worst slack at the ports on Release 1.2, netlist and model (ps)
+.. list-table:: Worst slack per port kind on b22's Release 1.2 layout, netlist and model (ps)
    :header-rows: 1
 
    * - mode
@@ -400,78 +502,79 @@ model reads a kind more than 1 ps better than the netlist.
      - output hold
    * - func
      - SS
-     - 45.2, 44.6
-     - 54.1, 48.6
+     - 45.2, 45.2
+     - 54.1, 48.1
      - 92.8, 60.5
-     - 123.3, 101.2
+     - 123.3, 119.1
    * - func
      - TT
-     - 177.7, 177.3
-     - 29.4, 19.0
+     - 177.7, 177.7
+     - 29.4, 18.7
      - 189.1, 163.4
-     - 78.9, 61.9
+     - 78.9, 76.3
    * - func
      - FF
-     - 252.3, 252.1
-     - 11.2, 6.5
+     - 252.3, 252.3
+     - 11.2, 6.3
      - 243.2, 219.5
-     - 53.8, 39.4
+     - 53.8, 51.8
    * - shift
      - SS
-     - 400.3, 383.3
-     - 8.2, 8.7
+     - 400.3, 383.9
+     - 8.2, 8.3
      - 5214.9, 5180.0
-     - 103.7, 74.4
+     - 103.7, 99.5
    * - shift
      - TT
-     - 451.0, 439.0
-     - 10.6, 10.9
+     - 451.0, 439.3
+     - 10.6, 10.6
      - 5357.1, 5328.5
-     - 53.0, 28.6
+     - 53.0, 50.4
    * - shift
      - FF
-     - 484.1, 474.9
-     - 8.2, 8.4
+     - 484.1, 475.1
+     - 8.2, 8.2
      - 5438.0, 5413.1
-     - 22.0, 0.4
+     - 22.0, 20.1
    * - capture
      - SS
-     - 45.2, 44.6
-     - 50.6, 45.0
+     - 45.2, 45.2
+     - 50.6, 44.5
      - 92.8, 60.5
-     - 126.6, 104.5
+     - 126.6, 122.5
    * - capture
      - TT
-     - 177.7, 177.3
-     - 27.4, 16.9
+     - 177.7, 177.7
+     - 27.4, 16.6
      - 189.1, 163.4
-     - 80.9, 63.8
+     - 80.9, 78.3
    * - capture
      - FF
-     - 252.3, 252.1
-     - 11.2, 5.7
+     - 252.3, 252.3
+     - 11.2, 5.5
      - 243.2, 219.5
-     - 54.7, 40.3
+     - 54.7, 52.8
 
-Around the models, input setup reads 0.2 to 17.0 ps worse than on the
-netlist and input hold up to 10.5 ps worse, except shift input hold, which
-reads 0.2 to 0.5 ps better (scan_in[3] and rx_data[6]). Output checks read
-worse, by 23.7 to 34.9 ps for setup and 14.4 to 29.3 ps for hold, mostly
-because the model gets no credit for the clock path that the launching register
-shares with the reference register.
+Port by port, the models read input setup up to 16.4 ps worse (scan_en in
+shift at SS) and input hold up to 15.2 ps worse (apb_addr[7]). Output setup
+reads worse by up to 24.9 ps at FF and 34.8 ps at SS, about the difference of
+the two reference arrivals, and output hold by up to 2.0 ps at FF and 4.3 ps
+at SS. No input reads more than 0.4 ps better (rx_data[26], setup in capture
+at SS), and no output reads better.
 
 What the top keeps or changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Read a port-only SDC only with the model of the same mode and corner, and
-  keep its source latencies and -source_latency_included together. Dropping
-  the latencies puts every output and every input hold check short by the
-  reference arrival (-153.9 ps setup and -144.6 ps hold on the func model at
-  SS).
+- Read both models of a mode and corner, the late one for max paths and the
+  early one for min paths, and read the port-only SDC of the same name with
+  them. Keep its source latencies, its output min delays and
+  -source_latency_included together. Dropping the latencies puts every output
+  and every input hold check short by the reference arrival (-153.9 ps setup
+  and -144.6 ps hold on the func model at SS).
 - At the top, the block's clock pins are driven by the top's tree. A budget
   seen from the block's clock pin is the budget plus the reference arrival of
-  the table above, late for input setup and output hold and early for input
-  hold and output setup.
+  the table above, late for input setup and early for input hold, output
+  setup and output hold.
 - Replace the port drivers (BUFx4 on clocks, BUFx2 on data) and the 4 fF loads
   by those of the top.
 - Keep the 5% derate, since the model's clock-to-output arcs get their OCV

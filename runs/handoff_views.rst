@@ -394,3 +394,189 @@ Failed or not checked
 - The views were written with make -f flow/layout.mk on build/eco1 and
   build/uba, one thread a run. make signoff was not run, and no views of the
   spare-cell layout (build/eco2) were written.
+
+Early arcs and the check per port
+=================================
+
+The models' clock-to-output tables held each output's longest path, and the
+top's min paths read the same table. views-check compared only the worst slack
+of each port kind, so a port that was not the worst of its kind could read
+better around the model unseen. We first made views-check compare every port
+(commit 3bd30af) and ran it on the views that make signoff wrote in b22 from
+Release 1.2's layout, copied unchanged to a build folder of our own. It failed
+on 40 lines, four or five in every mode and corner
+(views_check_per_port_1_2.txt):
+
+::
+
+   MISS  lib func SS input setup      apb_rst_n netlist 9935.2 ps, model 10134.7 ps, 199.5 ps better
+   MISS  lib func SS output hold      grant_tready netlist 242.2 ps, model 286.6 ps, 44.4 ps better
+   MISS  lib shift SS input hold      scan_en netlist 139.6 ps, model 142.0 ps, 2.4 ps better
+   MISS  lib shift FF output hold     grant_tready netlist 120.8 ps, model 157.2 ps, 36.4 ps better
+   MISS  lib func SS per port         4 of 701 port checks read better around the model
+
+Causes
+------
+
+- grant_tready's early path is 92.3 ps shorter than its late one at func SS,
+  both without derates, and the single table held the late one.
+- Every set_max_delay of the SDCs has -ignore_clock_latency, the reset inputs'
+  bounds among them. The model's setup arc subtracts the capture clock's
+  insertion, and around the model the bound drops only the latency up to the
+  clock pin, so the three reset inputs read 128 to 244 ps better. The raise of
+  bc71b71 counted these paths with the clock on both sides and added only the
+  derates' share (13.8 ps at apb_rst_n in func at SS).
+- A model has one capacitance per pin, the late load (2.91 fF at scan_en),
+  while the netlist's early path sees the early one (2.13 fF). The top's BUFx2
+  was 2.3 ps slower on the hold path around the model than on the netlist.
+
+The first run of the check per port also flagged the ten grant_tdata bits that
+connect to nothing, and it counted scan_mode in shift, which case analysis
+holds, at 0.0 ps on both sides. OpenSTA gives such a port a slack without any
+path (-732.1 ps setup for the grant_tdata bits at func SS, where report_checks
+finds no path). The check now leaves them out. For five connected ports on
+the netlist, the port's slack property equalled the slack that
+find_timing_paths gave.
+
+Fix
+---
+
+Commit 208d7fc:
+
+- flow/views.tcl writes an early model beside each late one,
+  uba_MODE_CORNER_early.lib, with library name uba_MODE_CORNER_early and the
+  same cell. Each clock-to-output table is lowered by the late less the early
+  arrival at its output for the same clock edge, both taken as the model was
+  written (no derate, no drivers, 4 fF at the output). Each input pin carries
+  its net's minimum capacitance.
+- A path under a set_max_delay is counted on the block without its capture
+  clock, so its raise carries the insertion.
+- The clock's first load is taken at its early arrival for setup arcs and at
+  its late arrival for hold arcs, as each model now carries its own side's
+  pin load.
+- views-check checks the nine early files, reads both models into one scene
+  of each mode and corner (define_scene -liberty_max and -liberty_min), and
+  fails where an early table lies above its late one, or where the timer's
+  early and late arcs at the widest output are not as far apart as the files.
+
+With the early arcs, shift FF output hold read -6.8 ps around the model at
+apb_rdata[23], against +22.0 ps on the netlist, and views-check failed its
+budget at FF. The netlist counts an output's hold from the early arrival at
+the reference register (167.97 ps in its report, 168.0 ps in the table of
+arrivals), while the port-only SDC launched the output on the early latency,
+minus the late arrival (194.9 ps). The port-only SDCs now raise every output's
+min delay by the late less the early arrival of its clock (26.9 ps for tck in
+shift at FF). Output setup keeps its count from the early arrival. Lowering
+the max delays the same way in a trial on the func models made all 175
+outputs read better than the netlist, by 4.9 to 5.3 ps at SS and 2.1 to 2.3 ps
+at FF, so the late arcs lack that much for a reason not traced.
+
+The read of a corner's libraries is one procedure, in flow/corner_libs.tcl,
+for flow/views.tcl, scripts/spare_leakage.tcl, scripts/read_views.tcl and
+tests/controller_sdf.tcl. scripts/spare_leakage.tcl gave the same lines on
+build/eco2 before and after at SS, TT and FF (795 cells at SS, 1.3390 uW), and
+tests/controller_sdf.tcl the same SDF and clock-cone list at FF, byte for
+byte.
+
+Results
+-------
+
+.. list-table:: Ports that failed on b22's Release 1.2 views, slack on the netlist, around the models before and after (ps)
+   :header-rows: 1
+
+   * - port and check
+     - mode, corner
+     - netlist
+     - before
+     - after
+   * - grant_tready, output hold
+     - func, SS
+     - 242.2
+     - 286.6
+     - 238.0
+   * - grant_tready, output hold
+     - shift, SS
+     - 241.4
+     - 283.7
+     - 237.2
+   * - grant_tready, output hold
+     - shift, FF
+     - 120.8
+     - 157.2
+     - 118.9
+   * - apb_rst_n, input setup
+     - func, SS
+     - 9935.2
+     - 10134.7
+     - 9935.3
+   * - rx_rst_n, input setup
+     - func, SS
+     - 1218.6
+     - 1452.4
+     - 1218.8
+   * - sys_rst_n, input setup
+     - func, SS
+     - 899.6
+     - 1107.8
+     - 899.8
+   * - scan_en, input hold
+     - shift, SS
+     - 139.6
+     - 142.0
+     - 139.6
+   * - scan_en, input hold
+     - shift, FF
+     - 41.3
+     - 42.5
+     - 41.4
+   * - apb_rdata[23], output hold
+     - shift, FF
+     - 22.0
+     - 0.4
+     - 20.1
+
+We wrote the views of b22's three layouts (build/uba, build/eco1, build/eco2)
+again with make -f flow/layout.mk at 208d7fc and ran views-check on each. All
+three passed, with no port better around the models by more than 0.4 ps
+(rx_data[26], input setup in capture at SS). On Release 1.2 the worst budget
+around the models is +45.2 ps for setup (func and capture SS, grant_tdata[63])
+and +5.5 ps for hold (capture FF, apb_addr[4]), against +44.6 ps and +0.4 ps
+before. The LEF, pin file and flat SDCs came out byte for byte as b22's, and
+the port-only SDCs differ from b22's only in the output min delays.
+
+::
+
+   views: early clock-to-output arcs of 183 outputs, up to 92.3 ps below the late ones, at grant_tready
+   ok    lib func SS early arcs used  grant_tready from sys_clk rising: timer 474.8 ps early, 567.1 ps late, files 92.3 to 92.3 ps apart
+   ok    lib shift FF hold slack      8.2 ps, rx_data[6] to u_uba/rx_data[6]
+   ok    lib shift FF per port        0 of 735 port checks read better around the model
+   views-check: PASS
+
+Run time
+--------
+
+With -j 4 and one thread a run, make -f flow/layout.mk views took 5 min 55 s
+on build/eco2, 5 min 43 s on build/uba and 5 min 36 s on build/eco1, and
+views-check took 4 min 1 s, 4 min 6 s and 3 min 40 s. The section Derates in
+the models gives 6 min 3 s and 4 min 2 s on build/eco1 with the scripts of
+bc71b71, so views and views-check together still take about 10 min a layout.
+
+Failed or not checked
+---------------------
+
+- The early tables are lowered by one figure per output, clock edge and
+  transition, exact at the 4 fF of the SDC. At other loads their slope is the
+  late path's driver's. Their transition tables are the late model's.
+- views-check reads the models with define_scene only. read_liberty -max and
+  -min were tried once, by hand, on a copy of b22's func SS model whose
+  grant_tready table was lowered by 100 ps, and the min path at grant_tready
+  moved by 95.0 ps.
+- Output setup still reads up to 25 ps worse around the models than on the
+  netlist at FF and 35 ps at SS, and the 2 to 5 ps that the late arcs lack
+  were not traced.
+- The views were written with make -f flow/layout.mk, one thread a run and
+  four at a time, not through make views, make eco1-views or make
+  eco2-views, and make signoff was not run. The machine ran another job with
+  eight threads at the same time.
+- The comparison with the netlist was run in OpenSTA with the flow's SPEF,
+  not with the sign-off's own extraction.

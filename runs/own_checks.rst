@@ -129,6 +129,28 @@ of the routing-layer check, which lie in tests/cases.
        example func SS input setup at grant_tdata[63], 45.2 ps on the netlist
        and 84.7 ps on the model, and shift FF input hold at rx_data[6], 8.2 ps
        and 17.8 ps. Every output line passed.
+   * - tests/views_check.sh, models against the netlist per port
+     - views of b22's Release 1.2 layout as make signoff wrote them at f85335f,
+       with the check of 3bd30af
+     - exit 1 on 40 lines: grant_tready's output hold in every mode and
+       corner (44.4 ps better around the model at func SS), the setup of
+       apb_rst_n, rx_rst_n and sys_rst_n (128 to 244 ps better) and scan_en's
+       hold in shift (1.1 to 2.4 ps better); views_check_per_port_1_2.txt
+   * - tests/views_check.sh, early models
+     - the same views in a scratch folder with early models added: at func SS
+       the late model under the early library name, at func TT 208d7fc's
+       early model with grant_tready's rising table 200 ps above the late
+       one, at func FF 208d7fc's early model under the library name
+       uba_func_FF_min, none in shift and capture
+     - exit 1: six early files missing, each with its early read and cell
+       lines; func SS grant_tready output hold 44.4 ps better; func TT early
+       tables, 1 later than the late one (grant_tready); func FF scene,
+       STA-1555 liberty uba_func_FF_early not found
+   * - lib step of scripts/read_views.tcl, early arcs used
+     - views of b22's Release 1.2 layout written at 208d7fc, with the load
+       axis of grant_tready's rising table in uba_func_SS_early.lib halved
+     - exit 1: timer 475.5 ps early and 567.1 ps late, 92.3 ps apart in the
+       files; grant_tready output hold 3.1 ps better around the model
 
 Spare-cell check
 ----------------
