@@ -125,6 +125,34 @@ scan_en falling and staying low across two falling edges of tck. The
 controllers then pass exactly two pulses of each fast clock, and the APB domain
 captures on tck. scan_en goes high again after the pulses to unload.
 
+.. list-table:: Scan chain lengths (flops)
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - 0, 1, 2
+     - rx
+     - 885 each
+     - 885 each
+   * - 3
+     - pclk, then sys after a lockup latch
+     - 785
+     - 785
+   * - 4, 5, 6
+     - sys
+     - 786 each
+     - 786 each
+   * - 7
+     - sys
+     - 786
+     - 787
+
+From Release 1.3 chain 7 holds EVENT_STATUS's flop, a spare DFFHQNx2 behind a
+spare AO22 that selects the scan input on scan_en, between phase_table[168]_reg
+and phase_table[178]_reg. It inverts like the scan flops.
+
 Constraints
 -----------
 
@@ -634,8 +662,9 @@ b for the 35 base groups elsewhere. Every placed standard cell lies within
 - A spare flop's clock pin stays tied, so the clock trees, their skew and
   their insertion are as signed off. A change that uses a spare flop connects
   its clock pin to the nearest leaf net of its domain and measures skew again.
-- Spare flops are not on the scan chains, and a register made from one is
-  not scanned.
+- Spare flops are not on the scan chains. A register made from one joins a
+  chain through a spare AO22 on its D pin, as EVENT_STATUS's does from
+  Release 1.3.
 - The fill was placed after the spares and is final.
 
 A metal-only change cuts the chosen spares' inputs free of their tie nets,
@@ -645,6 +674,51 @@ repair does not resize or remove them, and their outputs are left unloaded
 until they are used. The netlist, SPEF and timing models carry the spares as
 unconnected cells, which add only their leakage and the small load of the tie
 nets.
+
+Release 1.3 makes EVENT_STATUS (0x248) from 26 of the spares, in metal alone,
+and leaves 688. The specification, section Spare cells, lists the spare that
+each gate takes. Every placed cell is still within 20 um of a free spare of
+each gate kind and within 30 um of a free spare flop (spare-check on the
+trial t4).
+
+.. list-table:: Spares used by Release 1.3 and left
+   :header-rows: 1
+
+   * - kind
+     - used
+     - left
+   * - inverter
+     - 6
+     - 120
+   * - NAND2
+     - 5
+     - 87
+   * - NOR2
+     - 12
+     - 138
+   * - AOI
+     - 1
+     - 68
+   * - OAI
+     - 0
+     - 58
+   * - XOR
+     - 0
+     - 58
+   * - 2:1 mux
+     - 1
+     - 57
+   * - buffer
+     - 0
+     - 58
+   * - D flop
+     - 1
+     - 44
+
+The flag's flop is clocked from the sys_clk leaf net sys_clk_leaf_57_net,
+which has no functional clock gate above it. sys_clk then has 3,801 sinks,
+and its insertion and skew are those of 1.2 to 0.1 ps (280.4 and 44.7 ps in
+func at SS on t4).
 
 Memories
 --------

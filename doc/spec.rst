@@ -874,6 +874,186 @@ Ties, clocks and scan
   insertion stay as signed off. A change that uses a spare flop connects its
   clock pin to the nearest leaf net of its domain and measures skew again.
 - Spare flops are plain DFFHQNx2 and are not on the scan chains. A register
-  added with one is not scanned.
+  added with one joins the chain of a scan flop beside it through a spare mux
+  on its D pin, whose select is that flop's scan enable, as in case 2 below.
 - The fill is placed after the spares and is final, so a later metal-only
   change keeps every cell and filler in place.
+
+Case 2 as built
+~~~~~~~~~~~~~~~
+
+Release 1.3 adds EVENT_STATUS, which is case 2, in metal alone
+(eco/event_status/eco.tcl). Each gate takes the free spare of its kind nearest
+the centre of the cells that it connects, unless taking it would leave a placed
+cell with no other free spare of that kind within 20 um (30 um for a flop), in
+which case the next nearest is taken (eco/event_status/spares.py). The rule of
+section Placement therefore still holds for the spares left. A flop output that
+the change reads is taken after the strongest buffer that it drives, and the
+sys reset from the net of its buffer tree nearest the flop, so that the new
+loads do not slow the old paths.
+
+The gates as routed on the trial t4. The reach of a gate is the longest of the
+distances from its spare to the nearest other pin of each net at its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - gate
+     - spare
+     - reach (um)
+   * - address decode (pclk)
+     - NOR2 of address bits 7 and 5
+     - spare_r27_nor2_0
+     - 3.1
+   * -
+     - NOR2 of address bits 4 and 2
+     - spare_r27_nor2_1
+     - 3.1
+   * -
+     - NAND2 of the two, bits 7, 5, 4 or 2 set
+     - spare_r27_nand2_0
+     - 2.8
+   * -
+     - NOR2 with bit 6 low, the match of 0x248 but bit 3
+     - spare_r27_nor2_2
+     - 4.3
+   * -
+     - INV of address bit 3
+     - spare_r27_inv_1
+     - 4.0
+   * -
+     - NOR2, bit 3 as the decode reads it
+     - spare_r27_nor2_4
+     - 4.4
+   * - index 18 (sys)
+     - NOR2 of sys_index bits 1 and 4, inverted
+     - spare_r45_nor2_4
+     - 4.3
+   * -
+     - NAND2 of bits 0 and 2, inverted
+     - spare_r45_nand2_2
+     - 6.4
+   * -
+     - NAND2 of bits 3 and 5, inverted
+     - spare_r45_nand2_1
+     - 3.6
+   * -
+     - NAND2 of bit 6, inverted, and the ones
+     - spare_r46_nand2_0
+     - 27.0
+   * -
+     - NOR2 of the two NAND2 of zeros
+     - spare_r45_nor2_2
+     - 2.7
+   * -
+     - INV
+     - spare_r45_inv_3
+     - 1.9
+   * -
+     - NOR2, index 18
+     - spare_r45_nor2_1
+     - 28.2
+   * - flag
+     - DFFHQNx2
+     - spare_b56_flop_0
+     - 0.7
+   * - clear
+     - NOR2 of the write and write data bit 0, inverted
+     - spare_r45_nor2_3
+     - 12.9
+   * -
+     - NAND2 with index 18
+     - spare_r46_nand2_1
+     - 30.9
+   * -
+     - NOR2 with the access step, inverted
+     - spare_r46_nor2_0
+     - 12.0
+   * - next state
+     - INV of the drop event
+     - spare_c30_inv_2
+     - 5.2
+   * -
+     - NOR2 of the flag, inverted, and the clear
+     - spare_r46_nor2_2
+     - 29.5
+   * -
+     - NOR2 with the drop event
+     - spare_r46_nor2_1
+     - 96.5
+   * -
+     - NOR2 with the sys reset
+     - spare_r46_nor2_4
+     - 8.4
+   * - scan
+     - INV of the scan enable
+     - spare_r45_inv_4
+     - 18.4
+   * -
+     - AO22, the mux on the flop's D pin
+     - spare_c47_mux_0
+     - 60.9
+   * - read
+     - INV of the flag, inverted
+     - spare_r45_inv_2
+     - 27.6
+   * -
+     - AOI22 of the level bit (both inputs of a pair) and the flag at index 18
+     - spare_r20_aoi_0
+     - 45.5
+   * -
+     - INV ahead of QUEUE_LEVEL's OR gate at read data bit 0
+     - spare_r20_inv_0
+     - 0.7
+
+The drop event starts in the middle of the block, so the gate that joins it
+reaches 96.5 um. The nearest free AO22 whose loss leaves every cell within
+20 um of another is 60.9 um from the flop. Every path through the change has
+more than 100 ps of slack at SS on the trial t4.
+
+Against the estimate of case 2, the change takes 26 spares instead of 13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - estimate
+     - built
+   * - flop
+     - 1
+     - 1
+   * - NOR2
+     - 4
+     - 12
+   * - NAND2
+     - 4
+     - 5
+   * - INV
+     - 3
+     - 6
+   * - AOI
+     - 1
+     - 1
+   * - mux
+     - 0
+     - 1
+
+- The estimate left out the address decode on the pclk side, where 0x248 must
+  become a sys hit (6 gates).
+- Index 18 is decoded from the index flops' outputs, since no decode of the
+  old netlist can be shared (7 gates against 5).
+- The drop event's flop has only an inverted output, and so has the new flop
+  (2 INV).
+- The flop joins its scan chain (a mux and an INV on the select).
+
+The flop's clock pin moves from its tie cell to sys_clk_leaf_57_net, the net of
+the leaf buffer sys_clk_leaf_57, whose nearest sink is 0.7 um from the flop.
+Every sys_clk leaf buffer hangs from the branch buffers under the domain's
+controller, with no functional clock gate above it, so the flop is clocked in
+every cycle. In shift the controller gives it tck, as every sys_clk register.
+
+The flop joins chain 7 between phase_table[168]_reg and phase_table[178]_reg,
+which grows from 786 to 787 flops. The mux's select is the scan enable net of
+phase_table[168]_reg, and its scan input that flop's output.
+

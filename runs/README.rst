@@ -12,7 +12,8 @@ configuration, as written by ``signoff run CONFIGURATION --record``: uba from
 the release run b16, and uba_eco1 from the ECO's trial e5, which a run on the
 release run b17's build folder wrote again unchanged, and uba_eco2 from the
 spare ECO's trial s1, which a run on the release run b22's build folder wrote
-again unchanged. The sign-off's record check compares later runs with them.
+again unchanged, and uba_eco3 from the EVENT_STATUS ECO's trial t4. The
+sign-off's record check compares later runs with them.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +447,47 @@ again unchanged. The sign-off's record check compares later runs with them.
      - 8,601.0 (cells only)
      - 61,628
      - eco_spare_cells.rst, b22_signoff_excerpt.txt
+   * - t1
+     - 53a6f94 with the first eco/event_status/eco.tcl, not committed (EVENT_STATUS on a copy of b22's build folder)
+     - 24 spares connected, 55 nets routed, finish; slack failed at func and capture SS, frozen failed on the flop's clock sink (no except yet)
+     - -27.7 (func, capture)
+     - -27.7
+     - +8.2 (shift, SS and FF)
+     - 0
+     - 0
+     - 8,601.0 (cells only)
+     - 61,628
+     - eco_event_status.rst
+   * - t2
+     - as t1 with the flag at the level input of read data bit 0
+     - 24 spares, 55 nets, finish; every layout and timing check passed; spare-check on unused spares failed on t1's layout
+     - +8.2 (func, capture)
+     - 0
+     - +8.2 (shift, SS)
+     - 0
+     -
+     - 8,601.0 (cells only)
+     - 61,628
+     - eco_event_status.rst
+   * - t3
+     - ec678bb (spares picked with coverage kept)
+     - 26 spares, 58 nets, finish; SIGNOFF FAIL uba_eco3 on slack and record only (29 passed); own scripts passed
+     - -19.2 (func, capture, grant_tready)
+     - -19.2
+     - +8.1 (shift)
+     - 0
+     - 0
+     - 8,601.0 (cells only)
+     - 61,628
+     - eco_event_status.rst
+   * - t4
+     - f95f111 (buffered taps, reset from its tree)
+     - 26 spares, 58 nets, finish, views; uba_eco3 passed all but record (30 passed), then --record; own scripts passed
+     - +32.8 (func, capture)
+     - 0
+     - +8.2 (shift, SS and FF)
+     - 0
+     - 0
+     - 8,601.0 (cells only)
+     - 61,628
+     - eco_event_status.rst

@@ -44,3 +44,18 @@ uba_eco2,setup_slack_ns,0.036229
 uba_eco2,synth_cells,55918
 uba_eco2,timed_endpoints,49715
 uba_eco2,wire_length_um,484046
+uba_eco3,bench_throughput_gbps,49.77
+uba_eco3,bench_timestamp_latency_cycles,13
+uba_eco3,cell_area_um2,8601
+uba_eco3,core_area_um2,20692.9
+uba_eco3,die_area_um2,22021.6
+uba_eco3,excepted_endpoints,3164
+uba_eco3,exceptions,49
+uba_eco3,hold_slack_ns,0.008179
+uba_eco3,max_delays_ns,17.2505
+uba_eco3,period_ns,0.9645
+uba_eco3,power_mw,71.9619
+uba_eco3,setup_slack_ns,0.032835
+uba_eco3,synth_cells,59886
+uba_eco3,timed_endpoints,49718
+uba_eco3,wire_length_um,484829

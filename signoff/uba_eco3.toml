@@ -163,10 +163,10 @@ except = ["spare_b56_flop_0"]
 reason = "the spare flop spare_b56_flop_0 holds REPORT_DROPPED, and its clock pin moves from its group's tie cell to sys_clk_leaf_57, the sys_clk leaf net nearest it"
 
 # ECO TARGETS
-# No cell is added, removed, moved or resized. The trial t3 routed 60 nets: the 26
-# spares' new nets, the old nets that they now read or that lost a load, and the tie
-# nets that lost a spare input. The router moved no other net aside. The bound allows
-# for a few such nets at a rebuild and no more.
+# No cell is added, removed, moved or resized. The trial t4 routed 59 nets: the 26
+# spares' output nets, the 32 old nets that they read, that lost a load or that lost a
+# spare input from their tie cell, and one gated sys_clk net beside group r45 that the
+# router moved aside. The bound leaves room for a few such nets and no more.
 [[goal]]
 figure = "cells_added"
 max = 0

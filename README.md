@@ -22,6 +22,18 @@ and clock tree are runs/b16_final.png and runs/b16_final_clock.png.
 
 ## Status
 
+Release 1.3, the EVENT_STATUS register made in metal from 26 of Release 1.2's
+spare cells, is built but not yet released: its release run has not been made.
+On the trial t4 (commit f95f111, on a copy of b22's build folder), every check
+of signoff/uba_eco3.toml passed but record, which then had no row for uba_eco3
+(30 passed), and a second run with `--record` on that layout wrote the row and
+gave SIGNOFF PASS uba_eco3. Every own
+script passed on t4's layout: spare-check on the 688 spares left, scan-shift
+with chain 7 at 787 flops, and views-check with the early models and the check
+per port of this release. The record is runs/eco_event_status.rst, and the
+spares that each gate takes are in the specification, section Spare cells.
+Chip integration keeps Release 1.2's views until 1.3 is released.
+
 Release 1.2 is signed off. It is Release 1.1 with 714 spare cells in 58
 groups and 81 tie cells, added by a second ECO on 1.1's final database, so
 that a later change of a few dozen gates can be made in metal alone. Its
@@ -181,6 +193,14 @@ Closed in Release 1.0:
 - The documents: the integration notes, the specification with the
   floorplan and clocking as built, and the review table with what has run.
 
+Open for Release 1.3:
+
+- The release run: `make signoff` from an empty build folder at one commit,
+  which rebuilds 1.0 and runs the three ECOs, then `signoff run
+  signoff/uba_eco3.toml --release` on its build folder.
+- The integration notes, the design review table and the targets table still
+  speak of Release 1.2, apart from the timing models.
+
 Open:
 
 - Placed setup is +15.4 ps (sys_clk) and +20.2 ps (rx_clk) against the
@@ -278,13 +298,18 @@ Seen in runs and in review of the bench:
   and is not covered by the scan tests.
 - A spare flop's clock pin is tied. A change that uses one must connect it to
   a leaf net of its domain and measure skew again.
-- The timing models' clock-to-output tables hold each output's longest path,
-  and the early check reads the same table. An output whose shortest path is
-  much shorter, such as grant_tready (458.9 to 604.1 ps at func SS), can read
-  a better hold check around the model than on the netlist. views-check
-  compares only the worst slack of each port kind. The setup and hold arcs
-  carry the block's derates (run record Hand-off views around the timing
-  models, section Derates in the models).
+- Release 1.2's timing models hold each output's longest clock-to-output
+  path, and the top's early check reads the same table, so grant_tready's
+  hold read up to 44.4 ps better around the model than on the netlist. From
+  commit 208d7fc each mode and corner also has an early model
+  (uba_MODE_CORNER_early.lib) with each output's shortest path, and
+  views-check compares every port. The early tables are lowered by one
+  figure per output, exact at the 4 fF load of the SDC, and keep the late
+  model's transition tables. The late clock-to-output arcs lack 4.9 to
+  5.3 ps at SS (2.1 to 2.3 ps at FF) against the netlist for a reason not
+  traced. The port-only SDCs count output setup from the early reference
+  arrival, which covers that, so no output reads better around the model
+  (integration notes, section Port-only SDCs).
 - runs/signoff.csv held the ECO's figures from the trial e5 on b16's
   database when b17's record check read it, since that check needs a row for
   every figure. A run with `--record` on b17's build folder afterwards wrote
@@ -365,7 +390,7 @@ Flow stages, each with its checkpoint under build/uba:
     make controller-sim-final                      # clock controllers on the routed netlist with SDF at SS and FF
     make layout-check                              # outline, pins, chains and routing layers of the final layout
     make spare-check                               # spares of each kind near every placed cell of a layout with spares (from 1.2)
-    make signoff                                   # Release 1.0, the QUEUE_LEVEL ECO and the spare ECO, each with its sign-off and own scripts
+    make signoff                                   # Release 1.0 and the three ECOs, each with its sign-off and own scripts
 
 The ECO's steps, each under build/eco1:
 
@@ -379,6 +404,11 @@ The EVENT_STATUS ECO's function steps, each under build/eco3:
     make eco3-source                               # 1.1's patched sources and the documents with the patches of eco/event_status in build/eco3/src
     make eco3-cases                                # eco/event_status/cases.patch remade from the patched model, against 1.1's case files
     make eco3-synth                                # the patched RTL through 1.0's synthesis script
+
+Its layout steps, on the spare ECO's final database:
+
+    make eco3 eco3-finish eco3-views eco3-picture  # the change on the spares, finish without fill, views, picture of the spares used
+    make -f flow/layout.mk BUILD_DIR=build/eco3 SCAN_REPORT=build/eco3/scan_chains.rpt scan-shift   # chain 7 one flop longer
 
 Its sign-off configuration is signoff/uba_eco3.toml, and its planted fault is
 tests/cases/event_status_fault.patch.
