@@ -130,8 +130,127 @@ the views written from t4 at fbc164c.
 
 The picture shows the 26 spares used and straight lines from each new net's
 driver to its loads, and from an old net's driver to the spares that now read
-it. The spares, their gates and reaches are listed in the specification,
-section Spare cells, Case 2 as built.
+it.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+As eco.tcl wrote them to build/eco3/event_status_spares.tsv on t4. The reach
+is the longest of the distances from the spare to the nearest other pin of
+each net at its inputs. The specification, section Spare cells, says what
+each gate does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - group
+     - reach (um)
+   * - address_low_75
+     - spare_r27_nor2_0
+     - r27
+     - 3.1
+   * - address_low_42
+     - spare_r27_nor2_1
+     - r27
+     - 3.1
+   * - address_other
+     - spare_r27_nand2_0
+     - r27
+     - 2.8
+   * - address_match
+     - spare_r27_nor2_2
+     - r27
+     - 4.3
+   * - address_3_inverter
+     - spare_r27_inv_1
+     - r27
+     - 4.0
+   * - address_3_gate
+     - spare_r27_nor2_4
+     - r27
+     - 4.4
+   * - index_ones
+     - spare_r45_nor2_4
+     - r45
+     - 4.3
+   * - index_zeros_02
+     - spare_r45_nand2_2
+     - r45
+     - 6.4
+   * - index_zeros_35
+     - spare_r45_nand2_1
+     - r45
+     - 3.6
+   * - index_high
+     - spare_r46_nand2_0
+     - r46
+     - 27.0
+   * - index_zeros
+     - spare_r45_nor2_2
+     - r45
+     - 2.6
+   * - index_zeros_inverter
+     - spare_r45_inv_3
+     - r45
+     - 1.9
+   * - index_match
+     - spare_r45_nor2_1
+     - r45
+     - 28.2
+   * - status_flop
+     - spare_b56_flop_0
+     - b56
+     - 0.7
+   * - clear_data
+     - spare_r45_nor2_3
+     - r45
+     - 12.9
+   * - clear_index
+     - spare_r46_nand2_1
+     - r46
+     - 30.9
+   * - clear_step
+     - spare_r46_nor2_0
+     - r46
+     - 12.0
+   * - drop_inverter
+     - spare_c30_inv_2
+     - c30
+     - 5.2
+   * - status_kept
+     - spare_r46_nor2_2
+     - r46
+     - 29.5
+   * - status_set
+     - spare_r46_nor2_1
+     - r46
+     - 96.5
+   * - status_reset
+     - spare_r46_nor2_4
+     - r46
+     - 8.4
+   * - scan_enable_inverter
+     - spare_r45_inv_4
+     - r45
+     - 18.4
+   * - scan_mux
+     - spare_c47_mux_0
+     - c47
+     - 60.9
+   * - status_inverter
+     - spare_r45_inv_2
+     - r45
+     - 27.6
+   * - read_gate
+     - spare_r20_aoi_0
+     - r20
+     - 45.5
+   * - read_inverter
+     - spare_r20_inv_0
+     - r20
+     - 0.7
 
 Frozen
 ~~~~~~
