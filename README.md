@@ -362,18 +362,17 @@ the default of 8 threads, so its checkpoints are those of a release build.
 
 | step | starts | threads | seconds |
 |---|---|---|---|
-| ci-signoff | at once | 2 | 520 |
-| ci-eco1 | at once | 2 | 601 |
-| ci-eco3 | at once | 2 | 649 |
-| ci-tests | after ci-eco1 | 1 | 15 |
-| ci-flow | at once | 8 | 883 |
-| ci-early | after ci-flow | 8 | 76 |
+| ci-signoff | at once | 2 | 310 |
+| ci-eco1 | at once | 2 | 353 |
+| ci-eco3 | at once | 2 | 350 |
+| ci-tests | after ci-eco1 | 1 | 10 |
+| ci-flow | at once | 8 | 609 |
+| ci-early | after ci-flow | 8 | 68 |
 | ci-floorplan | after ci-flow | 1 | 2 |
 
-The seconds are from one run of `make ci` from an empty build folder at
-239b554, held to four of the build machine's cores by taskset while other runs
-used the rest, which took 959 s in all. The flow and the early run after it make
-up the total.
+The seconds are from one run of `.ci/run` on a clean clone at 0fa8dfa with an
+empty HOME and an empty build folder, alone on the build machine, which took
+677 s in all. The flow and the early run after it make up the total.
 
 Every step runs even when another fails. Its log is build/uba/ci_logs/STEP.log,
 and `make ci` prints a PASS or FAIL line with the step's seconds, the last 30
