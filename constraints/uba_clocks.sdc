@@ -23,13 +23,15 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The register files and payload banks have a typical Liberty view only, so
-# their cell delays take 10% each way at every corner.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+# their cell delays take a further 10%. A lib cell's own derate replaces the
+# global one in OpenSTA rather than adding to it, so the macros carry the sum,
+# 15% each way, at every corner.
+set_timing_derate -cell_delay -early 0.85 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.15 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -early 0.85 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.15 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -early 0.85 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.15 [get_lib_cells */fakeram_256x64]
 
 # RESETS
 # Each reset pin is asynchronous and enters only its reset synchronizer, so
