@@ -63,7 +63,7 @@ Clocks
      - must always run while the block is in use
    * - rx_clk
      - 777.6 MHz
-     - same reference as sys_clk, any phase, may stop (interface note, section Resets)
+     - same reference as sys_clk, any phase, may stop if rx_rst_n is pulsed after the stop (interface note, section Time base)
    * - pclk
      - 100 MHz
      - asynchronous to the others

@@ -201,6 +201,11 @@ of these events:
 Each retake sends an offset report. Until the time base is valid and the offset
 is taken, hits are ignored, no grant expires and no report is made.
 
+A stop of rx_clk that leaves T minus n within two words of O is not seen. O
+then stays as it was, later word times read early by the words lost, and no
+offset report is sent. After a stop of rx_clk, rx_rst_n must be pulsed to take
+O again.
+
 All time comparisons are modulo 2^32. A difference a - b is read as a signed
 32-bit number.
 

@@ -145,11 +145,12 @@ minus n from the first word read after an epoch load or a reset release. The
 crossing latency varies by up to one word with the phase of the two clocks, and
 the rounding of T adds another, so T minus n takes up to three neighbouring
 values in steady traffic. O is therefore held, not tracked, and taken again
-only when T minus n moves by more than two words. That covers an rx_clk that
-stops and restarts without a reset, while a one-word test would retake at
-random. Because
-grant windows, absent detection and arrival times all use the time base, an rx
-reset or a stopped rx_clk leaves queued grants valid.
+only when T minus n moves by more than two words, since a one-word test would
+retake at random. A stop of rx_clk that moves T minus n by two words or less is
+not seen and leaves later word times early by the words lost, so rx_rst_n must
+be pulsed after every stop of rx_clk (interface note, section Time base).
+Because grant windows, absent detection and arrival times all use the time
+base, an rx reset or a stopped rx_clk leaves queued grants valid.
 
 Grants, bursts and time stamps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
