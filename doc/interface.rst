@@ -258,19 +258,22 @@ in word order, as follows.
 1. The head grant (start S) expires when F - S > WINDOW for the word in hand,
    or when T - S > WINDOW + 64 (no words arrive, for example with rx_clk
    stopped). An expired grant that no burst matched gives an absent report and
-   leaves the queue.
+   leaves the queue. This step applies to every word, also while a burst is
+   open.
 2. A hit while no burst is open is compared with the head grant left after step
    1. If -WINDOW <= F - S <= WINDOW it matches, the grant leaves the queue and a
    burst opens with the grant's ONU and length. Otherwise the hit gives an
    unsolicited report and opens no burst.
 3. While a burst is open, hits are ignored. The burst closes with the word that
-   holds its last payload bit (word F + L + 1), and a hit in the next word can
-   open another.
+   holds its last payload bit (word F + L + 1). That word is found by counting
+   the L words read after the hit, so a stop of rx_clk inside a burst does not
+   move the close. A hit in the next word can open another.
 
 Payload word j (0 to L - 1) of a burst at offset k is bits k+63 to k of the pair
 formed by word F + 2 + j above word F + 1 + j. It is sent on the payload stream
 with payload_tuser[7:0] set to the ONU. The last word carries payload_tlast.
-A burst with L = 0 gives a time stamp and no payload.
+A burst with L = 0 gives a time stamp and no payload. It takes no place among
+the eight bursts of the payload buffer and never gives a truncated-burst report.
 
 Time stamps
 -----------
@@ -377,7 +380,7 @@ Reports
    * - 7
      - offset taken
      - 0
-     - new O minus old O, saturated to 16 bits, or 0 when O is taken after a reset of either domain
+     - new O minus old O, saturated to 16 bits, or 0 for the first take after a reset of either domain (after sys_rst_n, the take at the first epoch entry)
      - new O
 
 Bits not listed are zero. Reports of one type leave in the order of their
@@ -391,13 +394,16 @@ REPORT_DROP_COUNT.
 Payload buffer
 --------------
 
-Payload passes through a buffer of 1,024 words that holds at most 8 bursts. A
-word leaves only once the next word of its burst is in the buffer or the burst
-has closed, so the last word can always carry payload_tlast. If the buffer is
-full, or a ninth burst starts, the rest of the burst is
-dropped, the last word written carries payload_tlast and payload_tuser[8], and a
-truncated-burst report is sent. If no word of the burst could be written,
-nothing of it is sent. payload_tready may be held low for any time.
+Payload passes through a buffer of 1,024 words that holds at most 8 bursts. Up
+to three more words wait in the output stage, so 1,027 words can be held while
+payload_tready is low. A burst counts against the eight until its last word has
+left the buffer for the output stage. A word leaves only once the next word of
+its burst is in the buffer or the burst has closed, so the last word can always
+carry payload_tlast. If the buffer is full, or a ninth burst starts, the rest
+of the burst is dropped, the last word written carries payload_tlast and
+payload_tuser[8], and a truncated-burst report is sent. If no word of the burst
+could be written, nothing of it is sent. payload_tready may be held low for any
+time.
 
 Configuration registers
 -----------------------
@@ -455,7 +461,7 @@ ignore writes.
      - rx
      - RO
      - 0
-     - hits found, 16 bits, wrapping
+     - hits found, also in words that the crossing then drops, 16 bits, wrapping
    * - 0x114
      - RX_DROP_COUNT
      - rx
@@ -503,7 +509,7 @@ ignore writes.
      - sys
      - WO
      - 0
-     - 1 reads the ONU's state word into STATE_LO and STATE_HI, 2 clears it
+     - bits 1:0, 1 reads the ONU's state word into STATE_LO and STATE_HI, 2 clears it, 0 and 3 do nothing, bits 31:2 ignored, reads 0 without error
    * - 0x21C
      - STATE_LO
      - sys
@@ -577,6 +583,9 @@ ignore writes.
      - 0
      - bits 5:0, correction for phase code (address - 0x300) / 4
 
+UNSOLICITED_COUNT, ABSENT_COUNT, LATE_COUNT and TRUNCATED_COUNT count their
+events, also when the report is dropped.
+
 Queue levels
 ------------
 
@@ -626,8 +635,10 @@ A transfer ends at once with apb_slverr in these cases:
 A transfer whose acknowledge has not come within 64 pclk cycles of its first
 access cycle ends with apb_slverr. Its request stays outstanding until the late
 acknowledge arrives and is discarded, so a domain with a stopped clock never
-hangs the bus. A read that ends with apb_slverr returns zero. A write to a
-read-only register is ignored and ends without error.
+hangs the bus. A write that ended this way still takes effect when the domain's
+clock runs again, unless the domain is reset first. A read that ends with
+apb_slverr returns zero. A write to a read-only register is ignored and ends
+without error.
 
 While apb_rst_n is active apb_ready is low.
 
@@ -648,7 +659,7 @@ Where requests meet
    * - APB write to a register that the datapath is using
      - the new value applies from a word boundary of the domain; a burst in progress may see either value
    * - APB access to a domain in reset, or with a stopped clock
-     - ends with apb_slverr, at once or after 64 pclk cycles
+     - ends with apb_slverr, at once or after 64 pclk cycles, or, for a request already sent when the domain enters reset, when the domain's acknowledge returns one round trip later
    * - grant queue full
      - grant_tready low
    * - report queue full
@@ -673,7 +684,7 @@ Resets
    * - sys_rst_n
      - Resets the sys domain. Both queues empty, sys registers return to their reset values, the time base stops until the next epoch entry and the state banks are cleared before grant_tready rises. The receive side drops words until the release reaches it, counting them in RX_DROP_COUNT. A burst in delivery is abandoned without payload_tlast.
    * - rx_rst_n
-     - Resets the receive front end and the rx registers, and restarts the rx word count. The time base keeps running and queued grants stay. An open burst closes with payload_tuser[8] on its last written word and a truncated-burst report, or is not delivered if none of its words was written. The offset is taken again after the release.
+     - Resets the receive front end and the rx registers, and restarts the rx word count. The time base keeps running and queued grants stay. An open burst closes with payload_tuser[8] on its last written word and a truncated-burst report, or is not delivered if none of its words was written. The offset stays taken during the reset, so queued grants whose windows pass expire by the time base, and it is taken again after the release.
    * - apb_rst_n
      - Resets the APB slave and its handshakes only.
 
@@ -692,12 +703,12 @@ acknowledge is discarded. For a domain that DOMAIN_STATUS shows in reset,
 apb_rst_n clears the toggle, and the acknowledge follows one round trip later.
 
 Below, edges are rising pclk edges counted from the first one at which
-apb_rst_n is sampled low (edge 1), and an access is taken at the edge that
-samples its setup phase. apb_rst_n acts from edge 3. If it is sampled low at N
-edges, the first access after it can be taken at edge N + 3 at the earliest. The
-table gives bit 2 at the first access when the sys domain stays in or out of
-reset from edge 1 to that access. Bit 3 follows the same rules for the rx
-domain.
+apb_rst_n is sampled low (edge 1), and an access is taken, and a request
+accepted, at the edge that samples its setup phase. apb_rst_n acts from edge 3.
+If it is sampled low at N edges, the first access after it can be taken at edge
+N + 3 at the earliest. The table gives bit 2 at the first access when the sys
+domain stays in or out of reset from edge 1 to that access. Bit 3 follows the
+same rules for the rx domain.
 
 .. list-table::
    :header-rows: 1
