@@ -179,6 +179,7 @@ include flow/signoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/eco4.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
