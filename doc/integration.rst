@@ -161,7 +161,9 @@ clock, and each SDC carries its own budgets. Ports are driven by BUFx4
 (clocks) and BUFx2 (data) in the block's SDC, and every output carries 4 fF.
 Uncertainty for setup is 3% of each fast period and 300 ps for pclk and tck,
 and 10 ps for hold. Timing uses 5% on-chip variation each way, and the SRAMs'
-cell delays take a further 10% because their Liberty is typical-only.
+cell delays take a further 10% because their Liberty is typical-only. OpenSTA
+puts a cell's own derate in place of the global one, so the SDC gives the
+SRAMs 0.85 and 1.15.
 
 The exceptions of each mode and their reasons:
 

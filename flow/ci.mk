@@ -2,7 +2,7 @@
 CI_PLACED_ODB ?= $(BUILD_DIR)/4_1_global.odb
 CI_FLOORPLAN_ODB ?= $(BUILD_DIR)/2_floorplan.odb
 CI_LOG_DIR ?= $(BUILD_DIR)/ci_logs
-CI_STEPS = ci-signoff ci-eco1 ci-eco3 ci-tests ci-flow ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-eco1 ci-eco3 ci-eco4 ci-tests ci-flow ci-early ci-floorplan
 
 # THREADS
 # The sign-off steps and the flow run together, ci-tests takes ci-eco1's share when it
@@ -14,12 +14,13 @@ CI_STEPS = ci-signoff ci-eco1 ci-eco3 ci-tests ci-flow ci-early ci-floorplan
 CI_THREADS_ci-signoff = 2
 CI_THREADS_ci-eco1 = 2
 CI_THREADS_ci-eco3 = 2
+CI_THREADS_ci-eco4 = 2
 CI_THREADS_ci-tests = 1
 CI_THREADS_ci-flow = 8
 CI_THREADS_ci-early = 8
 CI_THREADS_ci-floorplan = 1
 
-.PHONY: ci ci-signoff ci-eco1 ci-eco3 ci-tests ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-eco1 ci-eco3 ci-eco4 ci-tests ci-early ci-floorplan
 
 # STEPS SIDE BY SIDE
 # A step's log is its target, and the recipe always succeeds so that the other steps go
@@ -49,8 +50,9 @@ $(CI_LOG_DIR)/%.log:
 # passed or not
 $(CI_LOG_DIR)/ci-early.log $(CI_LOG_DIR)/ci-floorplan.log: $(filter $(CI_LOG_DIR)/ci-flow.log,$(CI_STEPS:%=$(CI_LOG_DIR)/%.log))
 
-# ci-tests runs after ci-eco1 in the same way
+# ci-tests runs after ci-eco1 in the same way, and ci-eco4 after ci-signoff
 $(CI_LOG_DIR)/ci-tests.log: $(filter $(CI_LOG_DIR)/ci-eco1.log,$(CI_STEPS:%=$(CI_LOG_DIR)/%.log))
+$(CI_LOG_DIR)/ci-eco4.log: $(filter $(CI_LOG_DIR)/ci-signoff.log,$(CI_STEPS:%=$(CI_LOG_DIR)/%.log))
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
@@ -63,6 +65,10 @@ ci-eco1: eco1-source
 ci-eco3: eco3-source
 	signoff run signoff/$(DESIGN)_eco3.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults \
 	    --out $(BUILD_DIR)/signoff_ci_eco3
+
+ci-eco4: eco4-source
+	signoff run signoff/$(DESIGN)_eco4.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults \
+	    --out $(BUILD_DIR)/signoff_ci_eco4
 
 # One simulation after the other, since the step has a single thread
 ci-tests:

@@ -1,3 +1,14 @@
+--- a/design.json
++++ b/design.json
+@@ -86,7 +86,7 @@
+       "+test=forwarding",
+       "+test=reset_sys",
+       "+test=reset_rx",
+-      "+test=reset_apb",
++      "+test=entry",
+       "+test=apb",
+       "+test=queue_level",
+       "+test=event_status"
 --- a/tb/uba_tb.sv
 +++ b/tb/uba_tb.sv
 @@ -39,6 +39,7 @@

@@ -1,0 +1,300 @@
+--- a/rtl/apb_regs.sv
++++ b/rtl/apb_regs.sv
+@@ -46,7 +46,7 @@
+     input  logic         absent_event,
+     input  logic         late_event,
+     input  logic         truncated_event,
+-    input  logic         report_drop_event,
++    input  logic [2:0]   report_drops,
+     input  logic [6:0]   grant_level,
+     input  logic [6:0]   report_level
+ );
+@@ -433,9 +433,7 @@
+             if (truncated_event) begin
+                 truncated_count <= truncated_count + 16'd1;
+             end
+-            if (report_drop_event) begin
+-                report_drop_count <= report_drop_count + 16'd1;
+-            end
++            report_drop_count <= report_drop_count + 16'(report_drops);
+         end
+     end
+ 
+@@ -443,7 +441,7 @@
+     always_ff @(posedge sys_clk) begin
+         if (sys_reset) begin
+             report_dropped <= 1'b0;
+-        end else if (report_drop_event) begin
++        end else if (report_drops != '0) begin
+             report_dropped <= 1'b1;
+         end else if (sys_step == SYS_ACCESS && sys_write && sys_index == SYS_EVENT_STATUS && sys_held_wdata[0]) begin
+             report_dropped <= 1'b0;
+--- a/rtl/report_queue.sv
++++ b/rtl/report_queue.sv
+@@ -26,13 +26,17 @@
+ 
+     // EVENTS
+     output logic        truncated_event,
+-    output logic        report_drop_event,
++    output logic [2:0]  report_drops,
+ 
+     // LEVEL
+     output logic [6:0]  level
+ );
+ 
+     localparam int SOURCES = 6;
++    localparam int DIRECT = 3;          // time stamp, offset and truncated burst enter by priority
++    localparam int WAIT_DEPTH = 64;
++    localparam int WAIT_BITS = 42;      // kind, ONU and the low 32 bits
++    localparam int POINTER_BITS = $clog2(WAIT_DEPTH);
+ 
+     // Bits a held report keeps, the rest are constant for its type
+     localparam logic [SOURCES*64-1:0] KEPT = {
+@@ -52,18 +56,10 @@
+         64'h0000_0000_0000_0000
+     };
+ 
+-    // SOURCE HOLDING
++    // SOURCES
+     // Index order is the entry priority, time stamps first for latency, so they never wait
+     logic [SOURCES-1:0] source_valid;
+     logic [63:0]        source_word [SOURCES];
+-    logic [SOURCES-1:0] held;
+-    logic [63:0]        held_word [SOURCES];
+-    logic [63:0]        candidate_word [SOURCES];
+-    logic [SOURCES-1:0] candidate;
+-    logic [SOURCES-1:0] taken;
+-    logic [SOURCES-1:0] overflow;
+-    logic               entry_valid;
+-    logic [63:0]        entry_word;
+ 
+     assign source_valid = {unsolicited_report_valid, drift_report_valid, absent_report_valid, trunc_valid, offset_report_valid, stamp_valid};
+     assign source_word[0] = stamp_report_word;
+@@ -73,51 +69,156 @@
+     assign source_word[4] = drift_report_word;
+     assign source_word[5] = unsolicited_report_word;
+ 
++    // ROOM
++    // Every report that arrives counts against the 64 until it leaves the read register, so
++    // one is dropped only when the queue holds 64, wherever the others wait
++    logic [DIRECT-1:0]   held;
++    logic [6:0]          wait_count;
++    logic [6:0]          queue_count;
++    logic [7:0]          held_total;
++    logic [6:0]          room;
++    logic [SOURCES-1:0]  accepted;
++
++    assign held_total = queue_count + wait_count + held[1] + held[2];
++    assign room = held_total[7:6] != '0 ? 7'd0 : 7'd64 - held_total[6:0];
++
+     always_comb begin
++        logic [2:0] earlier;
++
++        earlier = '0;
+         for (int i = 0; i < SOURCES; i++) begin
+-            candidate_word[i] = held[i] ? (held_word[i] & KEPT[i*64 +: 64]) | FIXED[i*64 +: 64] : source_word[i];
++            accepted[i] = source_valid[i] && room > 7'(earlier);
++            earlier = earlier + 3'(accepted[i]);
+         end
+     end
+ 
+-    assign candidate = held | source_valid;
++    assign level = held_total[6:0];
++
++    // SOURCE HOLDING
++    // Offset and truncated-burst reports come at most once a burst, so one holding register
++    // each covers the cycles in which a higher source takes the entry
++    logic [63:0]        held_word [DIRECT];
++    logic [63:0]        candidate_word [DIRECT+1];
++    logic [DIRECT:0]    candidate;
++    logic [DIRECT:0]    taken;
++    logic [2:1]         overflow;           // time stamps are never held
++    logic               entry_valid;
++    logic [63:0]        entry_word;
+ 
+     always_comb begin
+-        taken = '0;
+-        entry_word = candidate_word[0];
+-        for (int i = SOURCES - 1; i >= 0; i--) begin
+-            if (candidate[i]) begin
+-                taken = '0;
+-                taken[i] = 1'b1;
+-                entry_word = candidate_word[i];
+-            end
++        for (int i = 0; i < DIRECT; i++) begin
++            candidate_word[i] = held[i] ? (held_word[i] & KEPT[i*64 +: 64]) | FIXED[i*64 +: 64] : source_word[i];
+         end
+     end
+ 
+-    assign entry_valid = candidate != '0;
+-    assign overflow = held & ~taken & source_valid;
++    assign overflow = held[2:1] & ~taken[2:1] & accepted[2:1];
+ 
+     always_ff @(posedge clk) begin
+         if (reset) begin
+             held <= '0;
+         end else begin
+-            held <= (held & ~taken) | (source_valid & ~(taken & ~held));
++            held <= (held & ~taken[DIRECT-1:0]) | (accepted[DIRECT-1:0] & ~(taken[DIRECT-1:0] & ~held));
+             held[0] <= 1'b0;
+         end
+     end
+ 
+     always_ff @(posedge clk) begin
+-        for (int i = 0; i < SOURCES; i++) begin
++        for (int i = 0; i < DIRECT; i++) begin
+             if (!held[i] || taken[i]) begin
+                 held_word[i] <= source_word[i];
+             end
+         end
+     end
+ 
++    // WAITING REPORTS
++    // Absent, drift and unsolicited reports come up to three a cycle, two a word in a drain of
++    // grants with hits, against one entry a cycle. They wait in arrival order, and the first of
++    // a cycle passes straight to the entry when none is waiting.
++    logic [WAIT_BITS-1:0]    wait_word [WAIT_DEPTH];
++    logic [POINTER_BITS-1:0] wait_write;
++    logic [POINTER_BITS-1:0] wait_read;
++    logic [WAIT_BITS-1:0]    arrival_word [DIRECT];
++    logic [DIRECT-1:0]       waiting_arrival;
++    logic [DIRECT-1:0]       first_arrival;
++    logic [DIRECT-1:0]       stored;
++    logic [1:0]              position [DIRECT];
++    logic [WAIT_BITS-1:0]    front_word;
++    logic                    wait_pop;
++
++    assign waiting_arrival = accepted[SOURCES-1:DIRECT];
++    assign first_arrival = waiting_arrival & ~(waiting_arrival - 1'b1);
++
++    always_comb begin
++        for (int k = 0; k < DIRECT; k++) begin
++            arrival_word[k] = {2'(k), source_word[DIRECT+k][59:52], source_word[DIRECT+k][31:0]};
++        end
++        arrival_word[2][39:38] = 2'd0;
++        arrival_word[2][37:32] = source_word[5][37:32];
++    end
++
++    assign front_word = wait_count != '0 ? wait_word[wait_read] :
++                        first_arrival[0] ? arrival_word[0] : first_arrival[1] ? arrival_word[1] : arrival_word[2];
++
++    always_comb begin
++        case (front_word[41:40])
++            2'd0: candidate_word[DIRECT] = {4'd4, front_word[39:32], 20'd0, front_word[31:0]};
++            2'd1: candidate_word[DIRECT] = {4'd3, front_word[39:32], 20'd0, front_word[31:0]};
++            default: candidate_word[DIRECT] = {4'd5, 22'd0, front_word[37:0]};
++        endcase
++    end
++
++    assign candidate = {wait_count != '0 || waiting_arrival != '0, held[DIRECT-1:0] | accepted[DIRECT-1:0]};
++    assign wait_pop = taken[DIRECT] && wait_count != '0;
++    assign stored = waiting_arrival & ~(taken[DIRECT] && wait_count == '0 ? first_arrival : '0);
++
++    always_comb begin
++        logic [1:0] earlier;
++
++        earlier = '0;
++        for (int k = 0; k < DIRECT; k++) begin
++            position[k] = earlier;
++            earlier = earlier + 2'(stored[k]);
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        for (int k = 0; k < DIRECT; k++) begin
++            if (stored[k]) begin
++                wait_word[wait_write + POINTER_BITS'(position[k])] <= arrival_word[k];
++            end
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        if (reset) begin
++            wait_write <= '0;
++            wait_read <= '0;
++            wait_count <= '0;
++        end else begin
++            wait_write <= wait_write + POINTER_BITS'(stored[0]) + POINTER_BITS'(stored[1]) + POINTER_BITS'(stored[2]);
++            wait_read <= wait_read + POINTER_BITS'(wait_pop);
++            wait_count <= wait_count + 7'(stored[0]) + 7'(stored[1]) + 7'(stored[2]) - 7'(wait_pop);
++        end
++    end
++
++    // ENTRY
++    always_comb begin
++        taken = '0;
++        entry_word = candidate_word[0];
++        for (int i = DIRECT; i >= 0; i--) begin
++            if (candidate[i]) begin
++                taken = '0;
++                taken[i] = 1'b1;
++                entry_word = candidate_word[i];
++            end
++        end
++    end
++
++    assign entry_valid = candidate != '0;
++
+     // QUEUE
+-    logic [6:0]  queue_count;       // stored and in the read register
+     logic [6:0]  stored_count;      // stored and not yet read
+ 
+-    assign level = queue_count;
+     logic [5:0]  write_address;
+     logic [5:0]  read_address;
+     logic        read_loaded;
+@@ -226,13 +327,23 @@
+     end
+ 
+     // EVENTS
++    // Each report lost counts once, however many are lost in a cycle
++    logic [2:0] lost;
++
++    always_comb begin
++        lost = 3'(drop) + 3'(overflow[1]) + 3'(overflow[2]);
++        for (int i = 0; i < SOURCES; i++) begin
++            lost = lost + 3'(source_valid[i] && !accepted[i]);
++        end
++    end
++
+     always_ff @(posedge clk) begin
+         if (reset) begin
+             truncated_event <= 1'b0;
+-            report_drop_event <= 1'b0;
++            report_drops <= '0;
+         end else begin
+             truncated_event <= trunc_valid;
+-            report_drop_event <= drop || overflow != '0;
++            report_drops <= lost;
+         end
+     end
+ 
+--- a/rtl/uba.sv
++++ b/rtl/uba.sv
+@@ -189,7 +189,7 @@
+     logic         absent_event;
+     logic         late_event;
+     logic         truncated_event;
+-    logic         report_drop_event;
++    logic [2:0]   report_drops;
+     logic [6:0]   grant_level;
+     logic [6:0]   report_level;
+ 
+@@ -234,7 +234,7 @@
+         .absent_event      (absent_event),
+         .late_event        (late_event),
+         .truncated_event   (truncated_event),
+-        .report_drop_event (report_drop_event),
++        .report_drops      (report_drops),
+         .grant_level       (grant_level),
+         .report_level      (report_level)
+     );
+@@ -487,7 +487,7 @@
+         .report_tvalid            (report_tvalid),
+         .report_tready            (report_tready),
+         .truncated_event          (truncated_event),
+-        .report_drop_event        (report_drop_event),
++        .report_drops             (report_drops),
+         .level                    (report_level)
+     );
+ 
