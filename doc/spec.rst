@@ -579,7 +579,7 @@ The floorplan check fails on any other die.
 
 Every wide interface, about 280 pins, sits on the south edge in the order of
 the PHY adapter and MAC pins it faces, west to east: rx_data and rx_phase,
-rx_clk, grant_, sys_clk, report_, payload_. South pins are on M5. APB, scan,
+rx_clk, ``grant_``, sys_clk, ``report_``, ``payload_``. South pins are on M5. APB, scan,
 pclk, tck and the resets use the west edge on M4, with tck at its south end so
 that the tck trunk to each controller stays short.
 

@@ -70,7 +70,7 @@
  
      assign source_valid = {unsolicited_report_valid, drift_report_valid, absent_report_valid, trunc_valid, offset_report_valid, stamp_valid};
      assign source_word[0] = stamp_report_word;
-@@ -73,51 +69,156 @@
+@@ -73,51 +69,173 @@
      assign source_word[4] = drift_report_word;
      assign source_word[5] = unsolicited_report_word;
  
@@ -84,7 +84,9 @@
 +    logic [6:0]          room;
 +    logic [SOURCES-1:0]  accepted;
 +
-+    assign held_total = queue_count + wait_count + held[1] + held[2];
++    logic [2:0]          arrived;            // absent, drift and unsolicited reports registered at arrival
++
++    assign held_total = queue_count + wait_count + held[1] + held[2] + arrived[0] + arrived[1] + arrived[2];
 +    assign room = held_total[7:6] != '0 ? 7'd0 : 7'd64 - held_total[6:0];
 +
      always_comb begin
@@ -151,21 +153,20 @@
  
 +    // WAITING REPORTS
 +    // Absent, drift and unsolicited reports come up to three a cycle, two a word in a drain of
-+    // grants with hits, against one entry a cycle. They wait in arrival order, and the first of
-+    // a cycle passes straight to the entry when none is waiting.
++    // grants with hits, against one entry a cycle. They are registered as they arrive and then
++    // wait in arrival order. The first of a cycle passes from its register straight to the
++    // entry when none is waiting. The register keeps the write decode of the 64 entries off the
++    // entry's priority logic.
 +    logic [WAIT_BITS-1:0]    wait_word [WAIT_DEPTH];
 +    logic [POINTER_BITS-1:0] wait_write;
 +    logic [POINTER_BITS-1:0] wait_read;
 +    logic [WAIT_BITS-1:0]    arrival_word [DIRECT];
-+    logic [DIRECT-1:0]       waiting_arrival;
++    logic [WAIT_BITS-1:0]    arrived_word [DIRECT];
 +    logic [DIRECT-1:0]       first_arrival;
 +    logic [DIRECT-1:0]       stored;
 +    logic [1:0]              position [DIRECT];
 +    logic [WAIT_BITS-1:0]    front_word;
 +    logic                    wait_pop;
-+
-+    assign waiting_arrival = accepted[SOURCES-1:DIRECT];
-+    assign first_arrival = waiting_arrival & ~(waiting_arrival - 1'b1);
 +
 +    always_comb begin
 +        for (int k = 0; k < DIRECT; k++) begin
@@ -175,8 +176,24 @@
 +        arrival_word[2][37:32] = source_word[5][37:32];
 +    end
 +
++    always_ff @(posedge clk) begin
++        if (reset) begin
++            arrived <= '0;
++        end else begin
++            arrived <= accepted[SOURCES-1:DIRECT];
++        end
++    end
++
++    always_ff @(posedge clk) begin
++        for (int k = 0; k < DIRECT; k++) begin
++            arrived_word[k] <= arrival_word[k];
++        end
++    end
++
++    assign first_arrival = arrived & ~(arrived - 1'b1);
++
 +    assign front_word = wait_count != '0 ? wait_word[wait_read] :
-+                        first_arrival[0] ? arrival_word[0] : first_arrival[1] ? arrival_word[1] : arrival_word[2];
++                        first_arrival[0] ? arrived_word[0] : first_arrival[1] ? arrived_word[1] : arrived_word[2];
 +
 +    always_comb begin
 +        case (front_word[41:40])
@@ -186,9 +203,9 @@
 +        endcase
 +    end
 +
-+    assign candidate = {wait_count != '0 || waiting_arrival != '0, held[DIRECT-1:0] | accepted[DIRECT-1:0]};
++    assign candidate = {wait_count != '0 || arrived != '0, held[DIRECT-1:0] | accepted[DIRECT-1:0]};
 +    assign wait_pop = taken[DIRECT] && wait_count != '0;
-+    assign stored = waiting_arrival & ~(taken[DIRECT] && wait_count == '0 ? first_arrival : '0);
++    assign stored = arrived & ~(taken[DIRECT] && wait_count == '0 ? first_arrival : '0);
 +
 +    always_comb begin
 +        logic [1:0] earlier;
@@ -203,7 +220,7 @@
 +    always_ff @(posedge clk) begin
 +        for (int k = 0; k < DIRECT; k++) begin
 +            if (stored[k]) begin
-+                wait_word[wait_write + POINTER_BITS'(position[k])] <= arrival_word[k];
++                wait_word[wait_write + POINTER_BITS'(position[k])] <= arrived_word[k];
 +            end
 +        end
 +    end
@@ -243,7 +260,7 @@
      logic [5:0]  write_address;
      logic [5:0]  read_address;
      logic        read_loaded;
-@@ -226,13 +327,23 @@
+@@ -226,13 +344,23 @@
      end
  
      // EVENTS
