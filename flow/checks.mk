@@ -1,5 +1,5 @@
 # OWN CHECKS OF A FINAL LAYOUT
-.PHONY: clock-budget layout-check
+.PHONY: clock-budget layout-check sram-slack
 
 # Insertion delay and skew of the fast domains in every mode, at SS, on the final
 # layout with its parasitics once it exists, else on the tree stage's estimate
@@ -22,5 +22,18 @@ layout-check: $(BUILD_DIR)/6_final.gds
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/layout_check.log 2>&1; \
 	    status=$$?; grep -E '^(MISS|die_um|aspect|floorplan_util|placed_util|signal_layers|routed|[a-z_]*flops|chain|scan mux|unscanned|floorplan check)' $(BUILD_DIR)/layout_check.log; \
 	    test $$status -eq 0 || { echo "log: $(BUILD_DIR)/layout_check.log"; exit 1; }
+
+# SRAM paths at the SDC's derates and at the earlier ones, func and shift at SS and FF,
+# one session a mode and corner. A report of figures, not a check. It reads a finished
+# layout and builds nothing, so it can be pointed at any build folder.
+SRAM_SLACK_RUNS := func_SS func_FF shift_SS shift_FF
+
+sram-slack:
+	@test -f $(BUILD_DIR)/6_final.spef || { echo "sram-slack: no final layout in $(BUILD_DIR)"; exit 1; }
+	@for run in $(SRAM_SLACK_RUNS); do \
+	    SRAM_MODE=$${run%_*} SRAM_CORNER=$${run#*_} $(OPENROAD) scripts/sram_slack.tcl \
+	        > $(BUILD_DIR)/sram_slack_$$run.log 2>&1 || { tail -n 5 $(BUILD_DIR)/sram_slack_$$run.log; exit 1; }; \
+	    grep '^sram slack' $(BUILD_DIR)/sram_slack_$$run.log; \
+	done
 
 include tests/tests.mk

@@ -491,3 +491,36 @@ sign-off's record check compares later runs with them.
      - 8,601.0 (cells only)
      - 61,628
      - eco_event_status.rst
+   * - b24
+     - 3d21ac0, SRAMs' cell delays at 0.85 and 1.15 in the sign-off SDC (make signoff from an empty build folder, no move)
+     - all four levels to GDS and views; SIGNOFF PASS uba (29), uba_eco1 (31), uba_eco2 (31), uba_eco3 (31); own scripts passed on all four layouts
+     - +32.8 (uba_eco3, func and capture)
+     - 0
+     - +8.2 (uba_eco3, shift FF)
+     - 0
+     - 0
+     - 8,601.0 (cells only)
+     - 61,628
+     - report_entry.rst
+   * - q1
+     - 10861c7, report-entry fix (sizing trial: the whole block placed again on 1.0's floorplan, 4 threads)
+     - place
+     - -793.3
+     - -1,214,218.0
+     - -7.8
+     - 101
+     -
+     - 14,431.3
+     - 75,119
+     - report_entry.rst
+   * - q2
+     - 8f49760, report-entry fix with registered arrivals (same trial)
+     - place
+     - -293.6
+     - -541,089.2
+     - -7.3
+     - 0
+     -
+     - 13,989.6
+     - 71,064
+     - report_entry.rst

@@ -54,23 +54,21 @@ proc report_paths {label} {
     }
 }
 
+proc derate_macros {early late types} {
+    global macros
+    foreach cell $macros {
+        foreach type $types {
+            set_timing_derate $type -early $early [get_lib_cells -of_objects $cell]
+            set_timing_derate $type -late $late [get_lib_cells -of_objects $cell]
+        }
+    }
+}
+
 report_paths "0.85/1.15"
 
-set_timing_derate -cell_delay -early 0.90 $macros
-set_timing_derate -cell_delay -late 1.10 $macros
-foreach cell $macros {
-    set_timing_derate -cell_delay -early 0.90 [get_lib_cells -of_objects $cell]
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells -of_objects $cell]
-}
+derate_macros 0.90 1.10 -cell_delay
 report_paths "0.90/1.10"
 
 # The same with the macros' setup and hold checks at 0.85 and 1.15 as well
-set_timing_derate -cell_delay -early 0.85 $macros
-set_timing_derate -cell_delay -late 1.15 $macros
-foreach cell $macros {
-    set_timing_derate -cell_delay -early 0.85 [get_lib_cells -of_objects $cell]
-    set_timing_derate -cell_delay -late 1.15 [get_lib_cells -of_objects $cell]
-    set_timing_derate -cell_check -early 0.85 [get_lib_cells -of_objects $cell]
-    set_timing_derate -cell_check -late 1.15 [get_lib_cells -of_objects $cell]
-}
+derate_macros 0.85 1.15 {-cell_delay -cell_check}
 report_paths "checks too"

@@ -1,0 +1,260 @@
+Reports lost at the report queue's entry, and the SRAM derate
+==============================================================
+
+Two repairs go into one layout. The report queue lost reports at its entry
+while it had room, and sign-off read the SRAMs' cell delays at 10% each way in
+all where the documents state 15%. This record covers what was run for both
+up to the end of the function. The layout of the fix has not been made.
+
+Reports at the entry
+--------------------
+
+Up to Release 1.3, report_queue keeps one holding register for each of its six
+sources and takes one report per cycle in a fixed priority. A lower source that
+offers a report in two cycles in which higher sources take the entry finds its
+register still full, and the second report is discarded and counted as a drop.
+In a drain of grants with a hit in every word, absent and unsolicited reports
+come at two a word, 1.5 a sys_clk cycle, against one entry a cycle, so
+unsolicited reports are lost with the queue empty. The drop event is one bit,
+so two drops in a cycle count once.
+
+The bench runs that show it are test=entry (one of the design's twelve runs on
+the ECO's copy) and test=entry_full (an extra run of signoff/uba_eco4.toml),
+in eco/report_entry/bench.patch, model.patch and cases.patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - hit words
+     - other reports
+     - drops expected
+     - lost on 1.3's RTL
+   * - entry: epoch entry behind 3 grants
+     - 35
+     - 3 absent, 1 offset
+     - 0
+     - 2
+   * - entry: epoch entry behind 2 grants
+     - 34
+     - 2 absent, 1 offset
+     - 0
+     - 1
+   * - entry: epoch entry behind 63 grants
+     - 95
+     - 63 absent, 1 offset
+     - 0
+     - 36
+   * - entry: rx_clk restart, G1 and G2 expire, three clock phases
+     - 12 each
+     - 2 absent, 1 offset each
+     - 0
+     - 1, 1, 0
+   * - entry: rx_clk restart, G1 expires as G2 matches, three phases
+     - 11 each
+     - 1 absent, 1 time stamp, 1 offset each
+     - 0
+     - 0, 0, 0
+   * - entry_full: 63 grants, report_tready low until the queue is full
+     - 95
+     - 63 absent, 1 offset (159 offered)
+     - 94
+     - 20 lost while the queue held 4 to 61, 79 of 94 drops counted
+
+An epoch entry takes a place in the grant queue, so 63 grants is the longest
+drain behind one. The restart in which G1 expires as G2 matches loses nothing
+at any of the three phases, since the offset report enters alone a cycle ahead
+of the time stamp and the absent report. It stays in the run as a case of two
+reports of different sources in one cycle. On 1.3's RTL, with the same bench,
+the run fails:
+
+::
+
+    FAIL  bench        17 of 18 items passed, 49 s
+          fail run/test=entry: BENCH FAIL entry: 188 mismatches at 17282.875 ns,
+          after: mismatch: read of 0x240 returns 0x00000001, expected 0x00000000
+    mismatch: era 0: 192 reports of type 5, expected 233
+
+The fix (eco/report_entry/rtl.patch) keeps time stamps first, so they never
+wait, and one holding register for offset and truncated-burst reports, which
+come at most once a burst. Absent, drift and unsolicited reports wait in arrival
+order in 64 entries of 42 bits, up to three written a cycle, and the first of a
+cycle passes straight to the entry when none waits. Every report counts against
+the queue's 64 from the cycle in which it arrives, so the buffer can't
+overflow, and the queue with its output register keeps exactly 65 reports, as
+before. REPORT_DROP_COUNT advances by the number of reports dropped in a cycle
+(report_drops, three bits), and QUEUE_LEVEL's report level counts the waiting
+reports too.
+
+With the fix, ``signoff run signoff/uba_eco4.toml --only
+lock,design,bench,coverage,mutants,faults`` passed at 10861c7: bench 18 of 18,
+coverage 99.5% of lines and 98.7% of branches by the design's own bench, mutants
+86.7% and 90.0%, and the planted fault tests/cases/report_entry_fault.patch
+(all waiting arrivals of a cycle to one slot) fails the bench. Throughput
+(49.77 Gb/s) and time-stamp latency (13 cycles) are unchanged.
+
+Size of the fix
+---------------
+
+The buffer must hold the whole backlog. With report_tready high the SRAM
+drains as fast as it is written, so a drain of 63 grants leaves about 42
+reports waiting, and with report_tready low the SRAM takes one report a cycle
+while the rest wait until the queue holds 64. Sixty-four entries cover every
+mix without a bound on the sources' timing. Synthesis of the patched RTL
+(flow/synth.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - area (um2)
+     - flops
+     - clock gates
+   * - Release 1.3's RTL
+     - 59,894
+     - 11,316.9
+     - 6,595
+     - 58
+   * - with the fix
+     - 73,629
+     - 13,308.5
+     - 9,183
+     - 119
+
+That is 13,735 cells more, 23% of the block. Such a change can't be built of
+the 714 spare cells or spliced cell by cell onto 1.3's routed database as the
+earlier ECOs were, since the flat netlist keeps no boundary of the old
+report queue's logic and the new cells need about 2,000 um2 near the report
+queue.
+
+Placement trial q1
+------------------
+
+To see whether the fix fits the frozen outline at all, we ran the flow from
+synthesis through placement on the patched RTL (``make place
+BUILD_DIR=build/eco4_flow NUM_THREADS=4`` with the ECO copy's files, at
+10861c7). This is a sizing trial, not the ECO: it places the whole block
+again on Release 1.0's floorplan.
+
+::
+
+    utilization_pct 65.09                        (53.98 for Release 1.0)
+    [INFO GPL-1004] Minimum Feasible Density        0.7300 (cell_area / free_area)
+    Total          2826400       1252384           44.31%            22 /  5 / 101
+    stage        wns_ps       tns_ps    hold_ps  overflow   area_um2
+    place        -793.3   -1214218.0       -7.8       101    14431.3
+
+Release 1.0's placement stage ended at +15.4 ps with no overflow and 11,856.4
+um2. The worst path ends at a buffer entry (u_report_queue.wait_word[28][28]_reg/D,
+-602.0 ps in the stage's path report): the write decode of the 64 entries hung
+on the entry's priority logic, which in turn waits for the room check across all
+six sources, and the entries' flops spread over the middle of the core, so the
+global route's wire length came to 876,002 um. The rx correlator lost 152 ps
+from being pushed aside. Global routing needed 47 extra iterations and kept 101
+overflows, mostly on M2, M3 and M6.
+
+At 8f49760 the arrivals of the three buffered sources are registered before
+they are written, and the bench, coverage, mutants and the planted fault passed
+again. Trial q2 placed that form in the same way:
+
+::
+
+    place        -293.6    -541089.2       -7.3         0    13989.6
+    u_report_queue.wait_word[33][7]_reg/D (SDFHx1_ASAP7_75t_R)  894.94 1241.31 -346.37 (VIOLATED)
+    count_rx[31]_reg/D (SDFHx1_ASAP7_75t_R) 1205.07 1312.64 -107.57 (VIOLATED)
+
+Global routing ended without overflow (14 extra iterations, 740,640 um). The
+worst path still ends at a buffer entry. Its write enable waits for the
+entry's choice, since the first waiting report of a cycle passes straight to
+the entry and is then not written, and the choice waits for the room check of
+the same cycle. Taking that pass-through out, so that every buffered report is
+written and the entry reads only the buffer, is the next step, ahead of any
+layout. The rx_clk paths (count_rx, -107.6 ps) lose from the spread as in q1.
+Neither trial ran the scan, tree or route stages, and neither is a layout of
+Release 1.4.
+
+SRAM derate
+-----------
+
+constraints/uba_clocks.sdc set 0.95 and 1.05 on every cell and then
+``-cell_delay`` 0.90 and 1.10 on the three macro types. OpenSTA puts a lib
+cell's own derate in place of the global one, so the macros' arcs were read at
+10% in all, while the specification (section Memories) and the integration
+notes (section Constraints) state 5% and a further 10%, and flow/constraints.tcl
+already repaired with 0.85 and 1.15. Since 3d21ac0 the SDC gives the macros 0.85
+and 1.15. The flow reads its own figures after the SDC, so no layout changed.
+
+scripts/sram_slack.tcl reports the worst SRAM paths of one mode and corner from
+a final layout, at the SDC's derates, at the old 0.90 and 1.10, and with the
+macros' timing checks derated as well. It times func as the flow does, with
+scan_mode and scan_en free. On b24's build/eco3 (Release 1.3's layout, all
+lines in runs/b24_sram_slack.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - 0.90/1.10 (ps)
+     - 0.85/1.15 (ps)
+     - checks too (ps)
+   * - SS, from SRAM, setup
+     - +357.6
+     - +346.7
+     - +346.7
+   * - SS, from SRAM, hold
+     - +163.0
+     - +152.1
+     - +152.1
+   * - SS, to SRAM, setup
+     - +36.1
+     - +36.1
+     - +28.6
+   * - SS, to SRAM, hold
+     - +86.5
+     - +86.5
+     - +94.0
+   * - FF, from SRAM, setup
+     - +521.4
+     - +510.5
+     - +510.5
+   * - FF, from SRAM, hold
+     - +172.3
+     - +161.4
+     - +161.4
+   * - FF, to SRAM, setup
+     - +256.1
+     - +256.1
+     - +248.6
+   * - FF, to SRAM, hold
+     - +10.1
+     - +10.1
+     - +17.6
+
+The clock-to-output arcs lose 10.9 ps at both corners. The paths into the SRAMs
+do not move, since ``-cell_delay`` does not reach the macros' setup and hold
+checks. The block's worst setup path at SS ends at a state bank's write mask
+(u_drift_tracker.stage4_writes_drift_reg to wmask_in[55]), so with the checks
+derated too it would fall from +36.1 to +28.6 ps. The early factor of 0.85
+shortens the hold requirement, which reads 7.5 ps better. In shift the SRAM
+paths have more than 5 ns of setup and the same hold figures as in func. Capture
+was not run.
+
+Sign-off of every level with the new derate
+-------------------------------------------
+
+Run b24, ``make signoff`` from an empty build folder at 3d21ac0 with no move,
+rebuilt Release 1.0 and the three ECOs and gave SIGNOFF PASS uba (29 passed),
+uba_eco1 (31), uba_eco2 (31) and uba_eco3 (31, record included). Every own
+script passed on all four final layouts, views-check included, so the
+hand-off views of every level are written and read back with the new derate.
+The worst setup and hold of every mode and corner equal those that
+runs/signoff.csv holds from b16, e5, s1 and t4 (for example uba_eco3: setup
++32.835 ps at func and capture SS, hold +8.179 ps at shift FF), since no worst
+path starts at an SRAM. The log's verdicts are in runs/b24_signoff_excerpt.txt.
+
+After b24 ended, a ``make sram-slack`` pointed at b24's build/eco3 began
+Release 1.0's synthesis in that folder and overwrote its 1_synth.v before it
+was stopped. ``make eco3-synth`` in b24's checkout wrote the same netlist
+again (59,894 cells, 11,316.9 um2). The sign-off verdicts above came before
+it. b24's folder is not used for a release run.

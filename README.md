@@ -22,6 +22,31 @@ and clock tree are runs/b16_final.png and runs/b16_final_clock.png.
 
 ## Status
 
+The report queue loses reports at its entry while it has room, in Releases 1.0
+to 1.3 alike: a source whose holding register is still full drops its next
+report, and two drops in one cycle count once. The repair for Release 1.4 is
+written as patches in eco/report_entry on 1.3's sources and passes the function
+checks of signoff/uba_eco4.toml (lock, design, bench, coverage, mutants,
+faults, in CI as ci-eco4). Its bench run test=entry fails on 1.3's RTL (188
+mismatches, 41 unsolicited reports lost with the queue empty). The repair
+holds the backlog in 64 entries of flops and adds 13,735 cells (2,588 flops)
+to the synthesized netlist, 23% of the block, so Release 1.4 is not laid out:
+the placement trials q1 and q2 of the whole block on the frozen outline missed
+setup by 793 and 294 ps at the buffer's write (runs/report_entry.rst). make
+signoff does not build it yet, and uba_eco4 is not signed off.
+
+The SRAMs' cell delays are read at 0.85 and 1.15 in the sign-off SDC since
+3d21ac0 (constraints/uba_clocks.sdc), 5% and the further 10% that the
+specification states. Until then sign-off read them at 10% in all, because
+OpenSTA puts a cell's own derate in place of the global one. The flow already
+repaired with these figures, so no layout changed. Run b24, `make signoff`
+from an empty build folder at 3d21ac0 with no move, gave SIGNOFF PASS uba,
+uba_eco1, uba_eco2 and uba_eco3 (29, 31, 31 and 31 passed), every own script
+passed on all four layouts, and the worst slack of every mode and corner is
+unchanged. The SRAMs' clock-to-output paths lose 10.9 ps (`make sram-slack`,
+runs/b24_sram_slack.txt). Their setup and hold checks keep the global 5%
+(Known weaknesses).
+
 Release 1.3, the EVENT_STATUS register made in metal from 26 of Release 1.2's
 spare cells, is built but not yet released: its release run has not been made.
 On the trial t4 (commit f95f111, on a copy of b22's build folder), every check
@@ -32,7 +57,9 @@ script passed on t4's layout: spare-check on the 688 spares left, scan-shift
 with chain 7 at 787 flops, and views-check with the early models and the check
 per port of this release. The record is runs/eco_event_status.rst, and the
 spares that each gate takes are in the specification, section Spare cells.
-Chip integration keeps Release 1.2's views until 1.3 is released.
+b24 rebuilt it with the new derate and signed it off (SIGNOFF PASS uba_eco3,
+31 passed), but no run with `--release` was made, so chip integration keeps
+Release 1.2's views until 1.3 is released.
 
 Release 1.2 is signed off. It is Release 1.1 with 714 spare cells in 58
 groups and 81 tie cells, added by a second ECO on 1.1's final database, so
@@ -71,7 +98,9 @@ it.
 ## Targets and results
 
 Figures of Release 1.2 from its release run b22 (commit f85335f), sign-off
-uba_eco2 and the own scripts on build/eco2, unless a run is named. Release
+uba_eco2 and the own scripts on build/eco2, unless a run is named. b24
+(commit 3d21ac0, the SRAMs at 0.85 and 1.15) gave the same slack, power and IR
+figures on the same layout. Release
 1.1's figures, from b17, are in runs/release_1_1.rst, and Release 1.0's,
 from b16, in runs/release_1_0.rst.
 
@@ -95,6 +124,8 @@ from b16, in runs/release_1_0.rst.
 | SLVT share | at most 28% of cells | 1.02% (627 of 61,628 cells, the clock cells) | b22, make slvt-share |
 | clock insertion per fast domain, SS | 350 ps | func 280.4 and 288.5 ps, shift 302.5 and 298.4 ps (sys_clk, rx_clk) | b22, make clock-budget |
 | clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b22, make clock-budget |
+| SRAM cell delays at sign-off | 5% and a further 10% each way (specification, section Memories) | 0.85 and 1.15 in the SDC; SIGNOFF PASS on all four levels; clock-to-output paths from SRAM +346.7 ps setup at SS, +152.1 ps hold | b24, make sram-slack on build/eco3 |
+| reports at the report queue's entry | dropped only when the queue holds 64 (interface note, section Reports) | missed by Releases 1.0 to 1.3 (test=entry: 41 lost with the queue empty); the repair passes the bench and is not laid out | signoff uba_eco4 --only lock,design,bench,coverage,mutants,faults, 8f49760 |
 | setup in every mode at SS | 0 ps | +36.2 ps (func, capture), +400.3 ps (shift) | b22 |
 | hold in every mode at FF and SS | 0 ps | +8.2 ps (worst: shift, SS and FF) | b22 |
 | slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.7 ps, worst capacitance 17.3 fF | b22 |
@@ -193,13 +224,16 @@ Closed in Release 1.0:
 - The documents: the integration notes, the specification with the
   floorplan and clocking as built, and the review table with what has run.
 
-Open for Release 1.3:
+Open for Release 1.4:
 
-- The release run: `make signoff` from an empty build folder at one commit,
-  which rebuilds 1.0 and runs the three ECOs, then `signoff run
-  signoff/uba_eco3.toml --release` on its build folder.
-- The integration notes, the design review table and the targets table still
-  speak of Release 1.2, apart from the timing models.
+- The report-entry repair's layout. Before it, the buffer's write must start
+  from flops alone (q2 still hangs its write enable on the entry's choice),
+  and a method is needed for a change of 13,735 cells, which can't keep 1.3's
+  placement as the earlier ECOs did. Then signoff/uba_eco4.toml's frozen
+  table and goals, make signoff through uba_eco4, and the hand-off views.
+- Release 1.3's release run with `--release`, which waits on this, and the
+  integration notes, design review table and targets table, which still
+  speak of Release 1.2 apart from the timing models and the derate.
 
 Open:
 
@@ -211,6 +245,27 @@ Open:
 ## Known weaknesses
 
 Seen in runs and in review of the bench:
+
+- The SRAMs' further 10% reaches their clock-to-output arcs only.
+  `-cell_delay` does not touch a macro's setup and hold checks, which keep
+  the global 5%. With `-cell_check` at 0.85 and 1.15 as well, the block's
+  worst setup path, into a state bank's write mask, would fall from +36.1 to
+  +28.6 ps at func SS on 1.3's layout, and the early factor would shorten the
+  SRAMs' hold requirement, so hold would read 7.5 ps better
+  (runs/b24_sram_slack.txt). Which checks the typical-only views should
+  derate, and in which direction for hold, is not settled.
+- test=entry and test=entry_full make every word a hit with a run of
+  delimiter words, since the model can't tell from which word a TOLERANCE
+  write acts. Which words are read before an epoch entry depends on the clock
+  phase, so the bench accepts an unsolicited report's word time on either side
+  of the offset's change. The issue's third case (the head grant expires in
+  the word in which the next one matches) lost no report on 1.3's RTL at any
+  of three phases, so the run holds it as coverage only. The model does not
+  count offset reports against the queue's 64, and entry_full counts them by
+  hand.
+- The design's bench may hold twelve runs, so test=reset_apb moved to
+  uba_eco4.toml's extra runs to make room for test=entry. Extra runs do not
+  count at a release.
 
 - The extra runs catch every mutant that the design's own bench leaves
   (signoff mutants: 30 of 30 and 20 of 20 with the apb_pulse check below).
@@ -347,14 +402,15 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/uba.toml --only lock,design,bench,coverage,mutants`, the
 same with faults on the patched sources of the QUEUE_LEVEL ECO
-(signoff/uba_eco1.toml) and of the EVENT_STATUS ECO (signoff/uba_eco3.toml), the
+(signoff/uba_eco1.toml), of the EVENT_STATUS ECO (signoff/uba_eco3.toml) and of
+the report-entry repair (signoff/uba_eco4.toml), the
 project's four-state and clock-controller simulations, the flow through global
 placement, `signoff run --early` on the globally placed database, and the
 floorplan and scan check (scripts/check_floorplan.tcl), which also fails on any
 die other than the frozen outline.
 
-The three sign-off steps run beside the flow, the simulations start when ci-eco1
-has ended, and the early run and the floorplan check start together when the
+The first three sign-off steps run beside the flow, ci-eco4 starts when
+ci-signoff has ended, the simulations start when ci-eco1 has ended, and the early run and the floorplan check start together when the
 flow has ended, since both read build/uba/4_1_global.odb. Each step has its own
 thread count, set in flow/ci.mk, and no more than 14 threads are asked for at
 once on the 15-core build machine. A `NUM_THREADS` given to `make ci` has no effect. The flow keeps
