@@ -418,17 +418,18 @@ the default of 8 threads, so its checkpoints are those of a release build.
 
 | step | starts | threads | seconds |
 |---|---|---|---|
-| ci-signoff | at once | 2 | 310 |
-| ci-eco1 | at once | 2 | 353 |
-| ci-eco3 | at once | 2 | 350 |
-| ci-tests | after ci-eco1 | 1 | 10 |
-| ci-flow | at once | 8 | 609 |
-| ci-early | after ci-flow | 8 | 68 |
+| ci-signoff | at once | 2 | 352 |
+| ci-eco1 | at once | 2 | 357 |
+| ci-eco3 | at once | 2 | 436 |
+| ci-eco4 | after ci-signoff | 2 | 435 |
+| ci-tests | after ci-eco1 | 1 | 11 |
+| ci-flow | at once | 8 | 674 |
+| ci-early | after ci-flow | 8 | 64 |
 | ci-floorplan | after ci-flow | 1 | 2 |
 
-The seconds are from one run of `.ci/run` on a clean clone at 0fa8dfa with an
+The seconds are from one run of `.ci/run` on a clean clone at e23b0ea with an
 empty HOME and an empty build folder, alone on the build machine, which took
-677 s in all. The flow and the early run after it make up the total.
+788 s in all. ci-signoff and ci-eco4 after it make up the total.
 
 Every step runs even when another fails. Its log is build/uba/ci_logs/STEP.log,
 and `make ci` prints a PASS or FAIL line with the step's seconds, the last 30
