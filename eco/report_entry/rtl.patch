@@ -70,7 +70,7 @@
  
      assign source_valid = {unsolicited_report_valid, drift_report_valid, absent_report_valid, trunc_valid, offset_report_valid, stamp_valid};
      assign source_word[0] = stamp_report_word;
-@@ -73,51 +69,173 @@
+@@ -73,51 +69,168 @@
      assign source_word[4] = drift_report_word;
      assign source_word[5] = unsolicited_report_word;
  
@@ -153,16 +153,14 @@
  
 +    // WAITING REPORTS
 +    // Absent, drift and unsolicited reports come up to three a cycle, two a word in a drain of
-+    // grants with hits, against one entry a cycle. They are registered as they arrive and then
-+    // wait in arrival order. The first of a cycle passes from its register straight to the
-+    // entry when none is waiting. The register keeps the write decode of the 64 entries off the
-+    // entry's priority logic.
++    // grants with hits, against one entry a cycle. They are registered as they arrive, written
++    // in arrival order and offered to the entry from the buffer alone, so the write decode of
++    // the 64 entries starts from flops.
 +    logic [WAIT_BITS-1:0]    wait_word [WAIT_DEPTH];
 +    logic [POINTER_BITS-1:0] wait_write;
 +    logic [POINTER_BITS-1:0] wait_read;
 +    logic [WAIT_BITS-1:0]    arrival_word [DIRECT];
 +    logic [WAIT_BITS-1:0]    arrived_word [DIRECT];
-+    logic [DIRECT-1:0]       first_arrival;
 +    logic [DIRECT-1:0]       stored;
 +    logic [1:0]              position [DIRECT];
 +    logic [WAIT_BITS-1:0]    front_word;
@@ -190,10 +188,7 @@
 +        end
 +    end
 +
-+    assign first_arrival = arrived & ~(arrived - 1'b1);
-+
-+    assign front_word = wait_count != '0 ? wait_word[wait_read] :
-+                        first_arrival[0] ? arrived_word[0] : first_arrival[1] ? arrived_word[1] : arrived_word[2];
++    assign front_word = wait_word[wait_read];
 +
 +    always_comb begin
 +        case (front_word[41:40])
@@ -203,9 +198,9 @@
 +        endcase
 +    end
 +
-+    assign candidate = {wait_count != '0 || arrived != '0, held[DIRECT-1:0] | accepted[DIRECT-1:0]};
-+    assign wait_pop = taken[DIRECT] && wait_count != '0;
-+    assign stored = arrived & ~(taken[DIRECT] && wait_count == '0 ? first_arrival : '0);
++    assign candidate = {wait_count != '0, held[DIRECT-1:0] | accepted[DIRECT-1:0]};
++    assign wait_pop = taken[DIRECT];
++    assign stored = arrived;
 +
 +    always_comb begin
 +        logic [1:0] earlier;
@@ -260,7 +255,7 @@
      logic [5:0]  write_address;
      logic [5:0]  read_address;
      logic        read_loaded;
-@@ -226,13 +344,23 @@
+@@ -226,13 +339,23 @@
      end
  
      // EVENTS
