@@ -524,3 +524,14 @@ sign-off's record check compares later runs with them.
      - 13,989.6
      - 71,064
      - report_entry.rst
+   * - q3
+     - 4efc1c4, report-entry fix read from its buffer alone (same trial, 8 threads)
+     - place
+     - -145.0
+     - -7,944.0
+     - -7.1
+     - 0
+     -
+     - 13,945.1
+     - 70,782
+     - report_entry.rst

@@ -75,18 +75,19 @@ the run fails:
           after: mismatch: read of 0x240 returns 0x00000001, expected 0x00000000
     mismatch: era 0: 192 reports of type 5, expected 233
 
-The fix (eco/report_entry/rtl.patch) keeps time stamps first, so they never
-wait, and one holding register for offset and truncated-burst reports, which
-come at most once a burst. Absent, drift and unsolicited reports wait in arrival
-order in 64 entries of 42 bits, up to three written a cycle, and the first of a
-cycle passes straight to the entry when none waits. Every report counts against
-the queue's 64 from the cycle in which it arrives, so the buffer can't
-overflow, and the queue with its output register keeps exactly 65 reports, as
-before. REPORT_DROP_COUNT advances by the number of reports dropped in a cycle
-(report_drops, three bits), and QUEUE_LEVEL's report level counts the waiting
-reports too.
+The fix (eco/report_entry/rtl.patch, as it stands at 4efc1c4) keeps time
+stamps first, so they never wait, and one holding register for offset and
+truncated-burst reports, which come at most once a burst. Absent, drift and
+unsolicited reports, up to three a cycle, are registered on arrival and then
+written in arrival order into 64 entries of 42 bits, from which the entry takes
+them. Every report counts against the queue's 64 from the cycle in which it
+arrives, so the buffer can't overflow, and the queue with its output register
+keeps exactly 65 reports, as before. REPORT_DROP_COUNT advances by the number
+of reports dropped in a cycle (report_drops, three bits), and QUEUE_LEVEL's
+report level counts the waiting reports too. The first form, at 10861c7,
+wrote arrivals at once and passed the first of a cycle straight to the entry.
 
-With the fix, ``signoff run signoff/uba_eco4.toml --only
+With the first form, ``signoff run signoff/uba_eco4.toml --only
 lock,design,bench,coverage,mutants,faults`` passed at 10861c7: bench 18 of 18,
 coverage 99.5% of lines and 98.7% of branches by the design's own bench, mutants
 86.7% and 90.0%, and the planted fault tests/cases/report_entry_fault.patch
@@ -165,14 +166,27 @@ again. Trial q2 placed that form in the same way:
     count_rx[31]_reg/D (SDFHx1_ASAP7_75t_R) 1205.07 1312.64 -107.57 (VIOLATED)
 
 Global routing ended without overflow (14 extra iterations, 740,640 um). The
-worst path still ends at a buffer entry. Its write enable waits for the
-entry's choice, since the first waiting report of a cycle passes straight to
-the entry and is then not written, and the choice waits for the room check of
-the same cycle. Taking that pass-through out, so that every buffered report is
-written and the entry reads only the buffer, is the next step, ahead of any
-layout. The rx_clk paths (count_rx, -107.6 ps) lose from the spread as in q1.
-Neither trial ran the scan, tree or route stages, and neither is a layout of
-Release 1.4.
+worst path still ended at a buffer entry. Its write enable waited for the
+entry's choice, since the first waiting report of a cycle passed straight to
+the entry and was then not written, and the choice waits for the room check of
+the same cycle.
+
+At 4efc1c4 the buffered reports reach the entry from the buffer alone, so they
+take one cycle more when none waits, and the write decode depends on flops
+only. The function checks passed again (bench 18 of 18, coverage, mutants, the
+planted fault, 49.77 Gb/s, 13 cycles). Trial q3 (8 threads):
+
+::
+
+    place        -145.0      -7944.0       -7.1         0    13945.1
+    report_drops[1]_reg/D (SDFHx1_ASAP7_75t_R)  893.21 1098.64 -205.43 (VIOLATED)
+    u_rx_correlator.partial[0][363]_reg/D (SDFHx1_ASAP7_75t_R) 1206.47 1338.57 -132.10 (VIOLATED)
+
+No buffer entry is among the worst paths now. The worst ends at the drop count,
+which sums the refused arrivals of the same cycle after the room check, and
+the rx correlator loses 132 ps because it is pushed aside. Global routing ended
+without overflow (11 extra iterations, 734,838 um, 70,782 cells). None of the
+trials ran the scan, tree or route stages, and none is a layout of Release 1.4.
 
 SRAM derate
 -----------

@@ -31,8 +31,9 @@ faults, in CI as ci-eco4). Its bench run test=entry fails on 1.3's RTL (188
 mismatches, 41 unsolicited reports lost with the queue empty). The repair
 holds the backlog in 64 entries of flops and adds 13,735 cells (2,588 flops)
 to the synthesized netlist, 23% of the block, so Release 1.4 is not laid out:
-the placement trials q1 and q2 of the whole block on the frozen outline missed
-setup by 793 and 294 ps at the buffer's write (runs/report_entry.rst). make
+the placement trials q1 to q3 of the whole block on the frozen outline missed
+setup by 793, 294 and 145 ps, the last at the drop count and the rx
+correlator, which the new cells push aside (runs/report_entry.rst). make
 signoff does not build it yet, and uba_eco4 is not signed off.
 
 The SRAMs' cell delays are read at 0.85 and 1.15 in the sign-off SDC since
@@ -125,7 +126,7 @@ from b16, in runs/release_1_0.rst.
 | clock insertion per fast domain, SS | 350 ps | func 280.4 and 288.5 ps, shift 302.5 and 298.4 ps (sys_clk, rx_clk) | b22, make clock-budget |
 | clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b22, make clock-budget |
 | SRAM cell delays at sign-off | 5% and a further 10% each way (specification, section Memories) | 0.85 and 1.15 in the SDC; SIGNOFF PASS on all four levels; clock-to-output paths from SRAM +346.7 ps setup at SS, +152.1 ps hold | b24, make sram-slack on build/eco3 |
-| reports at the report queue's entry | dropped only when the queue holds 64 (interface note, section Reports) | missed by Releases 1.0 to 1.3 (test=entry: 41 lost with the queue empty); the repair passes the bench and is not laid out | signoff uba_eco4 --only lock,design,bench,coverage,mutants,faults, 8f49760 |
+| reports at the report queue's entry | dropped only when the queue holds 64 (interface note, section Reports) | missed by Releases 1.0 to 1.3 (test=entry: 41 lost with the queue empty); the repair passes the bench and is not laid out | signoff uba_eco4 --only lock,design,bench,coverage,mutants,faults, 4efc1c4 |
 | setup in every mode at SS | 0 ps | +36.2 ps (func, capture), +400.3 ps (shift) | b22 |
 | hold in every mode at FF and SS | 0 ps | +8.2 ps (worst: shift, SS and FF) | b22 |
 | slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.7 ps, worst capacitance 17.3 fF | b22 |
@@ -226,10 +227,9 @@ Closed in Release 1.0:
 
 Open for Release 1.4:
 
-- The report-entry repair's layout. Before it, the buffer's write must start
-  from flops alone (q2 still hangs its write enable on the entry's choice),
-  and a method is needed for a change of 13,735 cells, which can't keep 1.3's
-  placement as the earlier ECOs did. Then signoff/uba_eco4.toml's frozen
+- The report-entry repair's layout. Before it, the drop count's path (q3,
+  -145.0 ps at placement) must close, and a method is needed for a change of
+  13,735 cells, which can't keep 1.3's placement as the earlier ECOs did. Then signoff/uba_eco4.toml's frozen
   table and goals, make signoff through uba_eco4, and the hand-off views.
 - Release 1.3's release run with `--release`, which waits on this, and the
   integration notes, design review table and targets table, which still
