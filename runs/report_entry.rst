@@ -182,6 +182,10 @@ planted fault, 49.77 Gb/s, 13 cycles). Trial q3 (8 threads):
     report_drops[1]_reg/D (SDFHx1_ASAP7_75t_R)  893.21 1098.64 -205.43 (VIOLATED)
     u_rx_correlator.partial[0][363]_reg/D (SDFHx1_ASAP7_75t_R) 1206.47 1338.57 -132.10 (VIOLATED)
 
+.. image:: q3_place.png
+
+The picture (runs/q3_place.png, q3's placement) shows the buffer's flops as
+the band of registers across the middle of the core, below the payload banks.
 No buffer entry is among the worst paths now. The worst ends at the drop count,
 which sums the refused arrivals of the same cycle after the room check, and
 the rx correlator loses 132 ps because it is pushed aside. Global routing ended
