@@ -255,17 +255,34 @@
      logic [5:0]  write_address;
      logic [5:0]  read_address;
      logic        read_loaded;
-@@ -226,13 +339,23 @@
+@@ -226,13 +339,40 @@
      end
  
      // EVENTS
-+    // Each report lost counts once, however many are lost in a cycle
-+    logic [2:0] lost;
++    // Each report lost counts once, however many are lost in a cycle. The losses are
++    // registered as they happen and summed a cycle later, so the count's adder does not
++    // wait for the room check and report_tready.
++    logic [SOURCES-1:0] refused;
++    logic               dropped;
++    logic [2:1]         overflowed;
++    logic [2:0]         lost;
++
++    always_ff @(posedge clk) begin
++        if (reset) begin
++            refused <= '0;
++            dropped <= 1'b0;
++            overflowed <= '0;
++        end else begin
++            refused <= source_valid & ~accepted;
++            dropped <= drop;
++            overflowed <= overflow;
++        end
++    end
 +
 +    always_comb begin
-+        lost = 3'(drop) + 3'(overflow[1]) + 3'(overflow[2]);
++        lost = 3'(dropped) + 3'(overflowed[1]) + 3'(overflowed[2]);
 +        for (int i = 0; i < SOURCES; i++) begin
-+            lost = lost + 3'(source_valid[i] && !accepted[i]);
++            lost = lost + 3'(refused[i]);
 +        end
 +    end
 +
