@@ -27,3 +27,70 @@ $(ECO4_SOURCE)/design.json: $(ECO4_DIR)/source.hash
 # The case files come from the patched model, against release 1.3's
 eco4-cases: $(ECO4_SOURCE)/design.json
 	python3 flow/eco_cases.py $(ECO4_SOURCE) eco/report_entry/cases.patch $(ECO3_SOURCE)
+
+# LAYOUT OF THE PATCHED RTL
+# The repair adds about 13,700 cells to the synthesized netlist, and a flat netlist keeps no
+# boundary of the report queue's old logic, so 1.3's placement can't be kept. Release 1.0's
+# flow lays the patched RTL out again from synthesis, in build/eco4/flow, with the floorplan
+# that its scripts make for every release: the frozen outline, pins, pin order, macros and
+# power grid, which sign-off compares with release 1.3's final database. Release 1.2's spare
+# cells are then added to the routed layout as they were to release 1.1's.
+ECO4_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO4_SOURCE)/design.json"))["files"]))')
+ECO4_FLOW := $(ECO4_DIR)/flow
+
+.PHONY: eco4-flow eco4 eco4-finish eco4-views eco4-picture eco4-all
+
+eco4-flow: $(ECO4_SOURCE)/design.json
+	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO4_FLOW) FILES="$(ECO4_FILES)" DESIGN_JSON=$(ECO4_SOURCE)/design.json finish
+
+# SPARE CELLS
+ECO4_START := $(ECO4_FLOW)/6_final.odb
+
+eco4: $(ECO4_DIR)/6_eco.odb
+
+$(ECO4_DIR)/splice.hash: eco4-flow FORCE
+	@{ sha256sum eco/spare_cells/eco.tcl eco/spare_cells/groups.py flow/kit.tcl $(ECO4_START); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
+
+$(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/splice.hash
+	@echo "eco4 spares: eco/spare_cells/eco.tcl"
+	@env BUILD_DIR=$(ECO4_DIR) ECO_START=$(ECO4_START) ECO_OUT=$@ $(OPENROAD) eco/spare_cells/eco.tcl \
+	    > $(ECO4_DIR)/splice.log 2>&1 || { tail -n 30 $(ECO4_DIR)/splice.log; exit 1; }
+	@grep "^eco spare_cells" $(ECO4_DIR)/splice.log
+
+# FINISH AND VIEWS
+eco4-finish: $(ECO4_DIR)/6_final.gds
+
+$(ECO4_DIR)/finish.hash: $(ECO4_DIR)/6_eco.odb FORCE
+	@{ sha256sum eco/spare_cells/finish.tcl flow/finish.tcl flow/check_supply.tcl $(STAGE_SETUP) $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
+
+$(ECO4_DIR)/6_final.gds: $(ECO4_DIR)/finish.hash
+	@echo "eco4 finish: eco/spare_cells/finish.tcl"
+	@env BUILD_DIR=$(ECO4_DIR) $(OPENROAD) eco/spare_cells/finish.tcl > $(ECO4_DIR)/finish.log 2>&1 || \
+	    { tail -n 30 $(ECO4_DIR)/finish.log; exit 1; }
+	@tail -n 2 $(ECO4_DIR)/finish.rpt
+
+eco4-views: $(ECO4_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory -j 4 -f flow/layout.mk BUILD_DIR=$(ECO4_DIR) views
+
+# LAYOUT AND SPARE MAP
+eco4-picture: $(ECO4_DIR)/6_final.png $(ECO4_DIR)/6_final_spares.png
+
+$(ECO4_DIR)/6_final.png: $(ECO4_DIR)/6_final.gds flow/picture.tcl flow/picture.py flow/picture.lyp
+	@PICTURE_ODB=$(ECO4_DIR)/6_final.odb PICTURE_BOXES=$(ECO4_DIR)/6_final.boxes $(OPENROAD) flow/picture.tcl \
+	    > $(ECO4_DIR)/6_final_picture.log 2>&1 || { tail -n 20 $(ECO4_DIR)/6_final_picture.log; exit 1; }
+	@klayout -zz -r flow/picture.py -rd boxes=$(ECO4_DIR)/6_final.boxes -rd image=$@ \
+	    >> $(ECO4_DIR)/6_final_picture.log 2>&1 || { tail -n 20 $(ECO4_DIR)/6_final_picture.log; exit 1; }
+	@echo "picture: $@"
+
+$(ECO4_DIR)/6_final_spares.png: $(ECO4_DIR)/6_final.gds flow/picture.tcl flow/picture.py flow/picture.lyp
+	@PICTURE_SPARES=$(ECO4_DIR)/spare_cells.tsv PICTURE_ODB=$(ECO4_DIR)/6_final.odb \
+	    PICTURE_BOXES=$(ECO4_DIR)/6_final_spares.boxes $(OPENROAD) flow/picture.tcl > $(ECO4_DIR)/6_final_spares_picture.log 2>&1 || \
+	    { tail -n 20 $(ECO4_DIR)/6_final_spares_picture.log; exit 1; }
+	@klayout -zz -r flow/picture.py -rd boxes=$(ECO4_DIR)/6_final_spares.boxes -rd image=$@ \
+	    >> $(ECO4_DIR)/6_final_spares_picture.log 2>&1 || { tail -n 20 $(ECO4_DIR)/6_final_spares_picture.log; exit 1; }
+	@echo "picture: $@"
+
+# eco3-all gives the start database that sign-off compares the frozen floorplan with
+eco4-all: eco3-all eco4-flow eco4-finish eco4-views eco4-picture

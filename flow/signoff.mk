@@ -22,7 +22,13 @@ ECO3_SCRIPTS = $(ECO2_SCRIPTS)
 ECO3_SCRIPT_SETTINGS = BUILD_DIR=$(ECO3_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
     SCAN_REPORT=$(ECO3_DIR)/scan_chains.rpt SCAN_NETLIST=$(ECO3_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO3_DIR)/6_final.v
 
-.PHONY: signoff signoff-uba signoff-eco1 signoff-eco2 signoff-eco3 eco1-all
+# Release 1.4 is laid out again from its own synthesis, with its own floorplan checkpoint
+# and scan chains, and carries release 1.2's spares
+ECO4_SCRIPTS = $(ECO2_SCRIPTS)
+ECO4_SCRIPT_SETTINGS = BUILD_DIR=$(ECO4_DIR) LAYOUT_FLOORPLAN_ODB=$(ECO4_FLOW)/2_floorplan.odb \
+    SCAN_REPORT=$(ECO4_FLOW)/scan_chains.rpt SCAN_NETLIST=$(ECO4_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO4_DIR)/6_final.v
+
+.PHONY: signoff signoff-uba signoff-eco1 signoff-eco2 signoff-eco3 signoff-eco4 eco1-all
 
 # The views are independent OpenROAD runs, four at a time
 signoff: finish
@@ -82,3 +88,7 @@ signoff-eco2: eco2-all
 
 signoff-eco3: eco3-all
 	$(call signoff_eco,eco3,$(ECO3_DIR),$(ECO3_SCRIPTS),$(ECO3_SCRIPT_SETTINGS))
+
+# Release 1.4's layout is not yet part of make signoff, which it joins once it meets timing
+signoff-eco4: eco4-all
+	$(call signoff_eco,eco4,$(ECO4_DIR),$(ECO4_SCRIPTS),$(ECO4_SCRIPT_SETTINGS))

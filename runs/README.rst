@@ -535,3 +535,25 @@ sign-off's record check compares later runs with them.
      - 13,945.1
      - 70,782
      - report_entry.rst
+   * - q4
+     - 26e731d, report-entry fix with the drop count summed a cycle later (same trial, 4 threads)
+     - place
+     - -11.3
+     - -28.4
+     - -7.1
+     - 0
+     -
+     - 14,052.4
+     - 71,949
+     - report_entry.rst
+   * - f1
+     - 26e731d with make eco4-flow (8 threads)
+     - route stage's repair on global routes, stopped before detailed routing
+     - -375.2
+     - -81,155.0
+     - +10.0
+     - 0
+     -
+     - 10,955.0 (cells only)
+     - 76,745
+     - report_entry.rst

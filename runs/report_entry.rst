@@ -189,8 +189,83 @@ the band of registers across the middle of the core, below the payload banks.
 No buffer entry is among the worst paths now. The worst ends at the drop count,
 which sums the refused arrivals of the same cycle after the room check, and
 the rx correlator loses 132 ps because it is pushed aside. Global routing ended
-without overflow (11 extra iterations, 734,838 um, 70,782 cells). None of the
-trials ran the scan, tree or route stages, and none is a layout of Release 1.4.
+without overflow (11 extra iterations, 734,838 um, 70,782 cells).
+
+At 26e731d the reports refused by the room check, the queue's drop and the
+holding overflows are registered as they happen, and report_drops is their sum
+a cycle later, so REPORT_DROP_COUNT and EVENT_STATUS follow a drop one cycle
+later than at 4efc1c4. The function checks passed again (bench 18 of 18,
+coverage 99.5%/98.7%, mutants 86.7%/90.0%, the planted fault, 49.77 Gb/s, 13
+cycles). Trial q4 (4 threads; 70,489 cells and 12,924.5 um2 from synthesis,
+71,949 cells in detailed placement):
+
+::
+
+    place         -11.3        -28.4       -7.1         0    14052.4
+    report_tdata[42]_reg/D (SDFHx1_ASAP7_75t_R)  873.79  943.07  -69.27 (VIOLATED)
+    u_rx_correlator.partial[1][28]_reg/D (SDFHx1_ASAP7_75t_R) 1207.46 1258.60  -51.14 (VIOLATED)
+
+flow/place.tcl writes the stage line after global routing and the two paths
+before it, from the placement's parasitic estimate. The worst now ends at the report output register,
+which waits for report_tready at its 0.435 ns input budget, and the rx
+correlator still loses some 50 ps. Global routing ended without overflow
+(605,192 um). None of the trials q1 to q4 ran the scan, tree or route stages.
+
+Run f1: the whole flow on 26e731d
+---------------------------------
+
+``make eco4-flow`` (flow/eco4.mk) runs release 1.0's flow on the patched
+sources in build/eco4/flow, from synthesis to the finish, with the floorplan
+that flow/floorplan.tcl makes for every release. f1 ran it at 8 threads, with
+the make targets not yet committed, beside the run b25. Placement repeated q4
+exactly (-11.3 ps, TNS -28.4 ps, 14,052.4 um2). The scan stage made eight
+chains of 1,106 to 1,328 flops. The stage lines:
+
+::
+
+    cts        -22.0      -247.1       4.7         -      -   73903    10535.3      7.6
+    capture    -22.0      -249.7      10.0         -      -   74607    10586.8      1.4
+    grt       -358.7   -160029.9     -11.8         0      -   74607    10586.8      3.5
+    grt_scaled    -495.6   -411190.6      -7.9         0      -   74607    10586.8      3.8
+    repair    -375.2    -81155.0      10.0         0      -   76745    10955.0     32.2
+
+Release 1.0's route stage read -77.1 ps on its global routes and ended at
++19.0 ps. Global routing of f1 had no overflow (43.08% of the resources, 815,367
+um), but the block read -358.7 ps on its routes, and the repair on global
+routes ended at -375.2 ps (sys_clk) and -97.4 ps (rx_clk). f1 was stopped
+there, before detailed routing.
+
+A session of its own read f1's 5_hold.odb, routed it globally with the
+route stage's settings and reported the worst endpoints of each clock. Of the
+60 worst sys_clk endpoints, the first 40 or so are enable pins of clock gates
+that synthesis made for the 64 buffer entries, and the rest are buffer entry
+inputs, the queue SRAM's write data and report_tdata. The worst path:
+
+::
+
+    u_report_queue.arrived[0]_reg/CLK                    299.6
+    ... wait_write + position[k], compared with each entry
+    _124291_/Y (AO21x2_ASAP7_75t_L)     fanout 8, 47.4 fF  1392.2
+    _128187__copy322/ENA (ICGx5_ASAP7_75t_SL)  slew 460.6  1517.0
+    required (gate's clock at 228.5 ps, setup 30.3 ps)     1158.2
+    slack                                                  -358.7
+
+The write decode, an adder of the write pointer and each report's position
+compared with all 64 addresses, drives eight copies of each entry's gate,
+which the tree stage spreads over the entry's flops across the core. The read
+side is a 64-to-1 mux of 42 bits from the same spread flops into the entry's
+choice. The rx correlator's partial sums read -71.1 ps, pushed aside as in
+q3 and q4.
+
+At the next commit the pointers are one-hot, so an entry's write enable is a
+gate or two on the pointer bits beside it and the arrival flags, and the
+oldest report moves into a head register, from which the entry takes it, so
+the read mux ends at a flop. Absent, drift and unsolicited reports take one
+more cycle when none waits. With this form, ``signoff run
+signoff/uba_eco4.toml --only lock,design,bench,coverage,mutants,faults``
+passed: bench 18 of 18, coverage 99.4% of lines and 98.5% of branches,
+mutants 90.0% and 90.0% by the design's own bench, the planted fault fails the
+bench, 49.77 Gb/s and 13 cycles.
 
 SRAM derate
 -----------

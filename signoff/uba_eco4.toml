@@ -150,6 +150,15 @@ patch = "tests/cases/report_entry_fault.patch"
 fails = "bench"
 
 [files]
-synth = "build/eco4/1_synth.v"
+synth = "build/eco4/flow/1_synth.v"
 odb = "build/eco4/6_final.odb"
 gds = "build/eco4/6_final.gds"
+
+# FROZEN
+# The repair adds about 13,700 cells to the synthesized netlist, which a flat netlist can't
+# place among release 1.3's cells, so the block is placed, scanned, clocked and routed again.
+# What chip integration has built around stays as release 1.3 has it.
+[frozen]
+start = "build/eco3/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.0's flow lays the patched RTL out again inside release 1.3's floorplan, so cells, clock tree and wires are new, while ports, pin shapes, pin order and the die and core outline are release 1.3's"

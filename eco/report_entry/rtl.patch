@@ -31,7 +31,7 @@
              report_dropped <= 1'b0;
 --- a/rtl/report_queue.sv
 +++ b/rtl/report_queue.sv
-@@ -26,13 +26,17 @@
+@@ -26,13 +26,16 @@
  
      // EVENTS
      output logic        truncated_event,
@@ -46,11 +46,10 @@
 +    localparam int DIRECT = 3;          // time stamp, offset and truncated burst enter by priority
 +    localparam int WAIT_DEPTH = 64;
 +    localparam int WAIT_BITS = 42;      // kind, ONU and the low 32 bits
-+    localparam int POINTER_BITS = $clog2(WAIT_DEPTH);
  
      // Bits a held report keeps, the rest are constant for its type
      localparam logic [SOURCES*64-1:0] KEPT = {
-@@ -52,18 +56,10 @@
+@@ -52,18 +55,10 @@
          64'h0000_0000_0000_0000
      };
  
@@ -70,7 +69,7 @@
  
      assign source_valid = {unsolicited_report_valid, drift_report_valid, absent_report_valid, trunc_valid, offset_report_valid, stamp_valid};
      assign source_word[0] = stamp_report_word;
-@@ -73,51 +69,168 @@
+@@ -73,51 +68,205 @@
      assign source_word[4] = drift_report_word;
      assign source_word[5] = unsolicited_report_word;
  
@@ -153,17 +152,23 @@
  
 +    // WAITING REPORTS
 +    // Absent, drift and unsolicited reports come up to three a cycle, two a word in a drain of
-+    // grants with hits, against one entry a cycle. They are registered as they arrive, written
-+    // in arrival order and offered to the entry from the buffer alone, so the write decode of
-+    // the 64 entries starts from flops.
++    // grants with hits, against one entry a cycle. They are registered as they arrive and written
++    // in arrival order into 64 entries. The pointers are one-hot, so each entry's write enable
++    // is a gate or two on flops beside it. The oldest report is moved into a head register,
++    // from which the entry takes it, so the 64-entry read mux ends at a flop.
 +    logic [WAIT_BITS-1:0]    wait_word [WAIT_DEPTH];
-+    logic [POINTER_BITS-1:0] wait_write;
-+    logic [POINTER_BITS-1:0] wait_read;
++    logic [WAIT_DEPTH-1:0]   write_slot;         // one-hot, the next entry to write
++    logic [WAIT_DEPTH-1:0]   read_slot;          // one-hot, the oldest entry
++    logic [6:0]              stored_waiting;     // in the 64 entries, the head register not counted
 +    logic [WAIT_BITS-1:0]    arrival_word [DIRECT];
 +    logic [WAIT_BITS-1:0]    arrived_word [DIRECT];
 +    logic [DIRECT-1:0]       stored;
 +    logic [1:0]              position [DIRECT];
-+    logic [WAIT_BITS-1:0]    front_word;
++    logic [1:0]              stored_number;
++    logic [WAIT_BITS-1:0]    oldest_word;
++    logic [WAIT_BITS-1:0]    head_word;
++    logic                    head_valid;
++    logic                    head_load;
 +    logic                    wait_pop;
 +
 +    always_comb begin
@@ -188,18 +193,6 @@
 +        end
 +    end
 +
-+    assign front_word = wait_word[wait_read];
-+
-+    always_comb begin
-+        case (front_word[41:40])
-+            2'd0: candidate_word[DIRECT] = {4'd4, front_word[39:32], 20'd0, front_word[31:0]};
-+            2'd1: candidate_word[DIRECT] = {4'd3, front_word[39:32], 20'd0, front_word[31:0]};
-+            default: candidate_word[DIRECT] = {4'd5, 22'd0, front_word[37:0]};
-+        endcase
-+    end
-+
-+    assign candidate = {wait_count != '0, held[DIRECT-1:0] | accepted[DIRECT-1:0]};
-+    assign wait_pop = taken[DIRECT];
 +    assign stored = arrived;
 +
 +    always_comb begin
@@ -210,27 +203,70 @@
 +            position[k] = earlier;
 +            earlier = earlier + 2'(stored[k]);
 +        end
++        stored_number = earlier;
 +    end
 +
++    // Entry e takes the k-th stored report when the write pointer stands position[k] entries
++    // before it
 +    always_ff @(posedge clk) begin
-+        for (int k = 0; k < DIRECT; k++) begin
-+            if (stored[k]) begin
-+                wait_word[wait_write + POINTER_BITS'(position[k])] <= arrived_word[k];
++        for (int e = 0; e < WAIT_DEPTH; e++) begin
++            for (int k = 0; k < DIRECT; k++) begin
++                if (stored[k] && write_slot[(e - int'(position[k]) + WAIT_DEPTH) % WAIT_DEPTH]) begin
++                    wait_word[e] <= arrived_word[k];
++                end
 +            end
++        end
++    end
++
++    always_comb begin
++        oldest_word = '0;
++        for (int e = 0; e < WAIT_DEPTH; e++) begin
++            oldest_word = oldest_word | (wait_word[e] & {WAIT_BITS{read_slot[e]}});
++        end
++    end
++
++    // The head register takes the oldest entry when it is empty or taken
++    assign wait_pop = taken[DIRECT];
++    assign head_load = stored_waiting != '0 && (!head_valid || wait_pop);
++
++    always_ff @(posedge clk) begin
++        if (head_load) begin
++            head_word <= oldest_word;
 +        end
 +    end
 +
 +    always_ff @(posedge clk) begin
 +        if (reset) begin
-+            wait_write <= '0;
-+            wait_read <= '0;
++            write_slot <= WAIT_DEPTH'(1);
++            read_slot <= WAIT_DEPTH'(1);
++            stored_waiting <= '0;
++            head_valid <= 1'b0;
 +            wait_count <= '0;
 +        end else begin
-+            wait_write <= wait_write + POINTER_BITS'(stored[0]) + POINTER_BITS'(stored[1]) + POINTER_BITS'(stored[2]);
-+            wait_read <= wait_read + POINTER_BITS'(wait_pop);
-+            wait_count <= wait_count + 7'(stored[0]) + 7'(stored[1]) + 7'(stored[2]) - 7'(wait_pop);
++            case (stored_number)
++                2'd0: write_slot <= write_slot;
++                2'd1: write_slot <= {write_slot[WAIT_DEPTH-2:0], write_slot[WAIT_DEPTH-1]};
++                2'd2: write_slot <= {write_slot[WAIT_DEPTH-3:0], write_slot[WAIT_DEPTH-1:WAIT_DEPTH-2]};
++                default: write_slot <= {write_slot[WAIT_DEPTH-4:0], write_slot[WAIT_DEPTH-1:WAIT_DEPTH-3]};
++            endcase
++            if (head_load) begin
++                read_slot <= {read_slot[WAIT_DEPTH-2:0], read_slot[WAIT_DEPTH-1]};
++            end
++            stored_waiting <= stored_waiting + 7'(stored_number) - 7'(head_load);
++            head_valid <= head_load || (head_valid && !wait_pop);
++            wait_count <= wait_count + 7'(stored_number) - 7'(wait_pop);
 +        end
 +    end
++
++    always_comb begin
++        case (head_word[41:40])
++            2'd0: candidate_word[DIRECT] = {4'd4, head_word[39:32], 20'd0, head_word[31:0]};
++            2'd1: candidate_word[DIRECT] = {4'd3, head_word[39:32], 20'd0, head_word[31:0]};
++            default: candidate_word[DIRECT] = {4'd5, 22'd0, head_word[37:0]};
++        endcase
++    end
++
++    assign candidate = {head_valid, held[DIRECT-1:0] | accepted[DIRECT-1:0]};
 +
 +    // ENTRY
 +    always_comb begin
@@ -255,7 +291,7 @@
      logic [5:0]  write_address;
      logic [5:0]  read_address;
      logic        read_loaded;
-@@ -226,13 +339,40 @@
+@@ -226,13 +375,40 @@
      end
  
      // EVENTS
