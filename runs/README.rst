@@ -557,3 +557,14 @@ sign-off's record check compares later runs with them.
      - 10,955.0 (cells only)
      - 76,745
      - report_entry.rst
+   * - q5
+     - e4c8cfd, one-hot pointers and a head register (placement trial, 4 threads)
+     - place
+     - -82.6
+     - -848.2
+     - -6.9
+     - 0
+     -
+     - 13,940.0
+     - 67,778
+     - report_entry.rst

@@ -267,6 +267,37 @@ passed: bench 18 of 18, coverage 99.4% of lines and 98.5% of branches,
 mutants 90.0% and 90.0% by the design's own bench, the planted fault fails the
 bench, 49.77 Gb/s and 13 cycles.
 
+Trial q5 placed that form (e4c8cfd, 4 threads). Synthesis gave 66,407 cells and
+12,835.3 um2, 4,082 cells fewer than 26e731d. The stage line and the worst
+path of the stage report:
+
+::
+
+    place         -82.6       -848.2       -6.9         0    13940.0
+    u_report_queue.stored_count[6]_reg/D (SDFHx1_ASAP7_75t_R)  894.93 1052.01 -157.08 (VIOLATED)
+
+A session of its own timed q5's 4_place.odb with the placement's estimate: the
+path starts at u_report_queue.held[2]_reg, adds the reports held in the queue,
+the buffer, the holding registers and the arrival register (seven terms), takes
+the room from the sum, checks each source against it in turn, and then
+chooses the entry and the queue's next count. The sum is formed from flops
+again in every cycle, and everything in the entry's cycle waits for it.
+
+At the next commit the count of held reports is a register of its own
+(occupancy), advanced by the reports accepted and reduced by those that leave
+at the output register, are dropped or are lost, with the report_tready
+choice made last as for the queue's other counts. The room check then compares
+a flop with constants. A simulation assertion in report_queue.sv holds
+occupancy equal to the sum it replaces in every cycle. The function checks
+passed again (bench 18 of 18, coverage 99.4%/98.5%, mutants 90.0%/90.0%, the
+planted fault, 49.77 Gb/s, 13 cycles). The sign-off bench builds with
+Verilator 5.046, which runs immediate assertions without --assert: a bench
+built from the bench's own command line on a copy whose occupancy forgot the
+reports leaving the output register stopped on that assertion in test=
+entry_full at 2,562 ns and in test=backpressure at 10,432 ns, while test=entry
+and test=workload ran on. With the committed RTL the same four runs ended
+without the assertion.
+
 SRAM derate
 -----------
 

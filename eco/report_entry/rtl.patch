@@ -69,38 +69,44 @@
  
      assign source_valid = {unsolicited_report_valid, drift_report_valid, absent_report_valid, trunc_valid, offset_report_valid, stamp_valid};
      assign source_word[0] = stamp_report_word;
-@@ -73,51 +68,205 @@
+@@ -73,51 +68,211 @@
      assign source_word[4] = drift_report_word;
      assign source_word[5] = unsolicited_report_word;
  
 +    // ROOM
 +    // Every report that arrives counts against the 64 until it leaves the read register, so
-+    // one is dropped only when the queue holds 64, wherever the others wait
++    // one is dropped only when the queue holds 64, wherever the others wait. The count has a
++    // register of its own, so the room check starts from flops.
 +    logic [DIRECT-1:0]   held;
 +    logic [6:0]          wait_count;
 +    logic [6:0]          queue_count;
-+    logic [7:0]          held_total;
-+    logic [6:0]          room;
++    logic [6:0]          occupancy;          // queue_count + wait_count + held[2:1] + arrived
++    logic [5:0]          free;               // free[j]: room for more than j reports
 +    logic [SOURCES-1:0]  accepted;
++    logic [2:0]          accepted_number;
 +
 +    logic [2:0]          arrived;            // absent, drift and unsolicited reports registered at arrival
 +
-+    assign held_total = queue_count + wait_count + held[1] + held[2] + arrived[0] + arrived[1] + arrived[2];
-+    assign room = held_total[7:6] != '0 ? 7'd0 : 7'd64 - held_total[6:0];
-+
      always_comb begin
++        for (int j = 0; j < SOURCES; j++) begin
++            free[j] = occupancy < 7'(64 - j);
++        end
++    end
++
++    always_comb begin
 +        logic [2:0] earlier;
 +
 +        earlier = '0;
          for (int i = 0; i < SOURCES; i++) begin
 -            candidate_word[i] = held[i] ? (held_word[i] & KEPT[i*64 +: 64]) | FIXED[i*64 +: 64] : source_word[i];
-+            accepted[i] = source_valid[i] && room > 7'(earlier);
++            accepted[i] = source_valid[i] && free[earlier];
 +            earlier = earlier + 3'(accepted[i]);
          end
++        accepted_number = earlier;
      end
  
 -    assign candidate = held | source_valid;
-+    assign level = held_total[6:0];
++    assign level = occupancy;
 +
 +    // SOURCE HOLDING
 +    // Offset and truncated-burst reports come at most once a burst, so one holding register
@@ -291,7 +297,40 @@
      logic [5:0]  write_address;
      logic [5:0]  read_address;
      logic        read_loaded;
-@@ -226,13 +375,40 @@
+@@ -137,6 +292,7 @@
+     (* keep *) logic [1:0]      output_case;
+     (* keep *) logic [1:0][6:0] queue_case;
+     (* keep *) logic [1:0][6:0] stored_case;
++    (* keep *) logic [1:0][6:0] occupancy_case;
+     (* keep *) logic [5:0]      next_write_address;
+     (* keep *) logic [5:0]      next_read_address;
+     (* keep *) logic [63:0]     output_next;
+@@ -157,6 +313,9 @@
+             loaded_case[ready] = read_case[ready] || (read_loaded && !unload);
+             valid_case[ready] = output_free ? bypass || unload : report_tvalid;
+             output_case[ready] = bypass || unload;
++            // A report leaves the count at the output register or when it is dropped or lost
++            occupancy_case[ready] = occupancy + 7'(accepted_number) - 7'(overflow[1]) - 7'(overflow[2])
++                - 7'(bypass) - 7'(drop_case[ready]) - 7'(unload);
+ 
+             case ({push_case[ready], unload})
+                 2'b10: queue_case[ready] = queue_count + 7'd1;
+@@ -191,12 +350,14 @@
+     always_ff @(posedge clk) begin
+         if (reset) begin
+             queue_count <= '0;
++            occupancy <= '0;
+             stored_count <= '0;
+             write_address <= '0;
+             read_address <= '0;
+             read_loaded <= 1'b0;
+         end else begin
+             queue_count <= queue_case[report_tready];
++            occupancy <= occupancy_case[report_tready];
+             stored_count <= stored_case[report_tready];
+             if (push) begin
+                 write_address <= next_write_address;
+@@ -226,14 +387,53 @@
      end
  
      // EVENTS
@@ -331,9 +370,22 @@
              truncated_event <= trunc_valid;
 -            report_drop_event <= drop || overflow != '0;
 +            report_drops <= lost;
++        end
++    end
++
++`ifndef SYNTHESIS
++    always_ff @(posedge clk) begin
++        if (!reset) begin
++            assert (occupancy == queue_count + wait_count + 7'(held[1]) + 7'(held[2])
++                    + 7'(arrived[0]) + 7'(arrived[1]) + 7'(arrived[2]))
++                else $error("report_queue occupancy differs from the reports held");
++            assert (occupancy <= 7'd64)
++                else $error("report_queue holds more than 64 reports");
          end
      end
++`endif
  
+ endmodule
 --- a/rtl/uba.sv
 +++ b/rtl/uba.sv
 @@ -189,7 +189,7 @@
