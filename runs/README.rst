@@ -568,3 +568,14 @@ sign-off's record check compares later runs with them.
      - 13,940.0
      - 67,778
      - report_entry.rst
+   * - q6
+     - 12ab4ec, occupancy register (trial through test-mode hold, 4 threads)
+     - test-hold; global route timed in a separate session: -440.6
+     - -165.3 (cts)
+     - -1,435.0 (cts)
+     - +4.1 (cts)
+     - 0
+     -
+     - 10,399.6 (cells only, cts)
+     - 69,266
+     - report_entry.rst

@@ -298,6 +298,52 @@ entry_full at 2,562 ns and in test=backpressure at 10,432 ns, while test=entry
 and test=workload ran on. With the committed RTL the same four runs ended
 without the assertion.
 
+Trial q6 ran that form (12ab4ec, 4 threads) through the tree and the test-mode
+hold repair. Synthesis gave 65,827 cells and 12,800.6 um2; 67,373 cells were
+placed. The stage lines:
+
+::
+
+    place        -101.9       -516.2       -7.4         0    13925.6
+    cts          -165.3      -1435.0        4.1         -      -   69266    10399.6      5.9
+    report_level[6]_reg/D (SDFHx1_ASAP7_75t_R) 1153.02 1318.36 -165.34 (VIOLATED)
+    u_rx_correlator.partial[0][363]_reg/D (SDFHx1_ASAP7_75t_R) 1462.70 1463.04   -0.33 (VIOLATED)
+
+report_level[6]_reg is the occupancy register, which synthesis names after
+the net it drives. Its path ran from occupancy through the room check and the
+sources' turns back into occupancy's adder, some thirty gates. Since the
+sources are taken in turn while there is room, the occupancy with the
+reports accepted in a cycle equals the occupancy with all reports offered,
+at most 64. At the next commit the count is formed that way, from the
+offered reports alone, and the assertion above still holds it to the sum of
+the reports held. The function checks passed again (bench 18 of 18, coverage
+99.4%/98.5%, mutants 90.0%/90.0%, the planted fault, 49.77 Gb/s, 13 cycles).
+
+A session of its own routed q6's 5_hold.odb globally with the route stage's
+settings and timed it at SS in func. The worst paths:
+
+::
+
+    u_drift_tracker.stage2_track_ahead[6]_reg/D   -440.6
+    u_report_queue.wait_word[..]_reg/D            -422.3
+    u_drift_tracker.stage2_drift_ahead[..]_reg/D  -381.6
+    _118661__copy231/ENA (a buffer entry's gate)  -379.4
+    u_rx_correlator.partial[..]_reg/D              -86.4
+    count_rx[..]_reg/D                              -48.5
+
+The drift tracker's worst path has four nets of 28 to 36 fF, with slews up to
+569 ps, between cells that lie 40 to 77 um apart (one of its nets runs from
+x = 10.4 to 87.0 um). The placement's estimate had not shown those delays.
+The global placement asks for a density of 0.50, chosen for Release 1.0,
+whose placement reports 57% utilization. q6's reports 67% (13,926 um2 against
+11,856 um2), above the density asked for, and the synthesized area is 16%
+larger than Release 1.3's (12,800.6 against 11,316.9 um2). The buffer's flops
+lie among other units' logic, and units such as the drift tracker stretch
+across it. This points at the placement of the larger block in the same
+outline rather than at one path of the RTL, but no placement with other
+settings has been tried; the density, regions that keep the buffer or its
+neighbours together, and a narrower buffer are open.
+
 SRAM derate
 -----------
 

@@ -69,7 +69,7 @@
  
      assign source_valid = {unsolicited_report_valid, drift_report_valid, absent_report_valid, trunc_valid, offset_report_valid, stamp_valid};
      assign source_word[0] = stamp_report_word;
-@@ -73,51 +68,211 @@
+@@ -73,51 +68,225 @@
      assign source_word[4] = drift_report_word;
      assign source_word[5] = unsolicited_report_word;
  
@@ -83,17 +83,19 @@
 +    logic [6:0]          occupancy;          // queue_count + wait_count + held[2:1] + arrived
 +    logic [5:0]          free;               // free[j]: room for more than j reports
 +    logic [SOURCES-1:0]  accepted;
-+    logic [2:0]          accepted_number;
++    logic [2:0]          offered;            // reports made in this cycle
++    logic [7:0]          offered_total;
++    logic [6:0]          filled;             // occupancy with the reports accepted in this cycle
 +
 +    logic [2:0]          arrived;            // absent, drift and unsolicited reports registered at arrival
 +
-     always_comb begin
++    always_comb begin
 +        for (int j = 0; j < SOURCES; j++) begin
 +            free[j] = occupancy < 7'(64 - j);
 +        end
 +    end
 +
-+    always_comb begin
+     always_comb begin
 +        logic [2:0] earlier;
 +
 +        earlier = '0;
@@ -102,10 +104,22 @@
 +            accepted[i] = source_valid[i] && free[earlier];
 +            earlier = earlier + 3'(accepted[i]);
          end
-+        accepted_number = earlier;
      end
  
 -    assign candidate = held | source_valid;
++    // The sources are taken in turn while there is room, so the occupancy with this cycle's
++    // accepted reports is the occupancy with all that are offered, at most 64. The count
++    // then does not wait for the room check.
++    always_comb begin
++        offered = '0;
++        for (int i = 0; i < SOURCES; i++) begin
++            offered = offered + 3'(source_valid[i]);
++        end
++    end
++
++    assign offered_total = 8'(occupancy) + 8'(offered);
++    assign filled = offered_total > 8'd64 ? 7'd64 : offered_total[6:0];
++
 +    assign level = occupancy;
 +
 +    // SOURCE HOLDING
@@ -297,7 +311,7 @@
      logic [5:0]  write_address;
      logic [5:0]  read_address;
      logic        read_loaded;
-@@ -137,6 +292,7 @@
+@@ -137,6 +306,7 @@
      (* keep *) logic [1:0]      output_case;
      (* keep *) logic [1:0][6:0] queue_case;
      (* keep *) logic [1:0][6:0] stored_case;
@@ -305,17 +319,17 @@
      (* keep *) logic [5:0]      next_write_address;
      (* keep *) logic [5:0]      next_read_address;
      (* keep *) logic [63:0]     output_next;
-@@ -157,6 +313,9 @@
+@@ -157,6 +327,9 @@
              loaded_case[ready] = read_case[ready] || (read_loaded && !unload);
              valid_case[ready] = output_free ? bypass || unload : report_tvalid;
              output_case[ready] = bypass || unload;
 +            // A report leaves the count at the output register or when it is dropped or lost
-+            occupancy_case[ready] = occupancy + 7'(accepted_number) - 7'(overflow[1]) - 7'(overflow[2])
++            occupancy_case[ready] = filled - 7'(overflow[1]) - 7'(overflow[2])
 +                - 7'(bypass) - 7'(drop_case[ready]) - 7'(unload);
  
              case ({push_case[ready], unload})
                  2'b10: queue_case[ready] = queue_count + 7'd1;
-@@ -191,12 +350,14 @@
+@@ -191,12 +364,14 @@
      always_ff @(posedge clk) begin
          if (reset) begin
              queue_count <= '0;
@@ -330,7 +344,7 @@
              stored_count <= stored_case[report_tready];
              if (push) begin
                  write_address <= next_write_address;
-@@ -226,14 +387,53 @@
+@@ -226,14 +401,53 @@
      end
  
      // EVENTS
