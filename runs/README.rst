@@ -502,6 +502,17 @@ sign-off's record check compares later runs with them.
      - 8,601.0 (cells only)
      - 61,628
      - report_entry.rst
+   * - b25
+     - f7a575d (make signoff in a clean clone with an empty build folder, beside trials f1 and q4 to q6)
+     - all four levels to GDS and views; SIGNOFF PASS uba (28), uba_eco1 (30), uba_eco2 (30), uba_eco3 (30), the lock check not applicable since the clone had no lock beside it; own scripts passed on all four layouts
+     - +32.8 (uba_eco3, func and capture)
+     - 0
+     - +8.2 (uba_eco3)
+     - 0
+     - 0
+     - 8,601.0 (cells only)
+     -
+     - b25_signoff_excerpt.txt
    * - q1
      - 10861c7, report-entry fix (sizing trial: the whole block placed again on 1.0's floorplan, 4 threads)
      - place

@@ -344,6 +344,15 @@ outline rather than at one path of the RTL, but no placement with other
 settings has been tried; the density, regions that keep the buffer or its
 neighbours together, and a narrower buffer are open.
 
+The same session reported the worst paths to a buffer entry's gate and to a
+buffer entry (the write side of 12ab4ec, unchanged at 44e1696). Both start at
+u_report_queue.arrived[0]_reg, whose flag reaches every entry: its tree of
+BUFx2 and INVx1 cells drives 25 to 35 fF a stage with slews up to 336 ps,
+and the last gate before the entry's flop drives 22.1 fF with a slew of 507.9
+ps (-422.3 ps at wait_word[1][1235]_reg/D; -379.4 ps at a gate's enable, whose
+setup is 83.5 ps at that slew). The decode is a few gates deep; the time goes
+into the nets of a flag spread over the whole buffer.
+
 SRAM derate
 -----------
 

@@ -29,12 +29,20 @@ written as patches in eco/report_entry on 1.3's sources and passes the function
 checks of signoff/uba_eco4.toml (lock, design, bench, coverage, mutants,
 faults, in CI as ci-eco4). Its bench run test=entry fails on 1.3's RTL (188
 mismatches, 41 unsolicited reports lost with the queue empty). The repair
-holds the backlog in 64 entries of flops and adds 13,735 cells (2,588 flops)
-to the synthesized netlist, 23% of the block, so Release 1.4 is not laid out:
-the placement trials q1 to q3 of the whole block on the frozen outline missed
-setup by 793, 294 and 145 ps, the last at the drop count and the rx
-correlator, which the new cells push aside (runs/report_entry.rst). make
-signoff does not build it yet, and uba_eco4 is not signed off.
+holds the backlog in 64 entries of flops, and Release 1.4 is not laid out. At
+44e1696 the synthesized netlist has 66,509 cells and 12,863.7 um2 (trial q7)
+against 1.3's 59,894 cells and 11,316.9 um2, too much to splice into 1.3's
+placement as the earlier ECOs were made, so `make eco4-flow` lays the whole
+block out again with Release 1.0's flow in the same floorplan. Its first full
+run, f1, read -358.7 ps on its global routes and was stopped before detailed
+routing. The RTL changes from 26e731d to 44e1696 cut the logic depth of the
+paths that the trials found (the drop count, the entries' write decode, the
+64-to-1 read, the room sum), but on q6's global routes the block still misses
+setup by 440.6 ps: at 67% utilization the placement spreads units such as the
+drift tracker across the buffer, with nets of up to 77 um, and the arrival
+flags that reach all 64 entries arrive with slews up to 508 ps. make signoff
+does not build Release 1.4, and uba_eco4 is not signed off
+(runs/report_entry.rst).
 
 The SRAMs' cell delays are read at 0.85 and 1.15 in the sign-off SDC since
 3d21ac0 (constraints/uba_clocks.sdc), 5% and the further 10% that the
@@ -44,7 +52,10 @@ repaired with these figures, so no layout changed. Run b24, `make signoff`
 from an empty build folder at 3d21ac0 with no move, gave SIGNOFF PASS uba,
 uba_eco1, uba_eco2 and uba_eco3 (29, 31, 31 and 31 passed), every own script
 passed on all four layouts, and the worst slack of every mode and corner is
-unchanged. The SRAMs' clock-to-output paths lose 10.9 ps (`make sram-slack`,
+unchanged. b25, the same at f7a575d in a clean clone on a new build machine,
+gave the same verdicts and worst slack (runs/b25_signoff_excerpt.txt; its
+lock check was not applicable, since the clone had no lock beside it). The
+SRAMs' clock-to-output paths lose 10.9 ps (`make sram-slack`,
 runs/b24_sram_slack.txt). Their setup and hold checks keep the global 5%
 (Known weaknesses).
 
@@ -126,7 +137,7 @@ from b16, in runs/release_1_0.rst.
 | clock insertion per fast domain, SS | 350 ps | func 280.4 and 288.5 ps, shift 302.5 and 298.4 ps (sys_clk, rx_clk) | b22, make clock-budget |
 | clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b22, make clock-budget |
 | SRAM cell delays at sign-off | 5% and a further 10% each way (specification, section Memories) | 0.85 and 1.15 in the SDC; SIGNOFF PASS on all four levels; clock-to-output paths from SRAM +346.7 ps setup at SS, +152.1 ps hold | b24, make sram-slack on build/eco3 |
-| reports at the report queue's entry | dropped only when the queue holds 64 (interface note, section Reports) | missed by Releases 1.0 to 1.3 (test=entry: 41 lost with the queue empty); the repair passes the bench and is not laid out | signoff uba_eco4 --only lock,design,bench,coverage,mutants,faults, 4efc1c4 |
+| reports at the report queue's entry | dropped only when the queue holds 64 (interface note, section Reports) | missed by Releases 1.0 to 1.3 (test=entry: 41 lost with the queue empty); the repair passes the bench and is not laid out | signoff uba_eco4 --only lock,design,bench,coverage,mutants,faults, 44e1696 |
 | setup in every mode at SS | 0 ps | +36.2 ps (func, capture), +400.3 ps (shift) | b22 |
 | hold in every mode at FF and SS | 0 ps | +8.2 ps (worst: shift, SS and FF) | b22 |
 | slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.7 ps, worst capacitance 17.3 fF | b22 |
@@ -227,10 +238,11 @@ Closed in Release 1.0:
 
 Open for Release 1.4:
 
-- The report-entry repair's layout. Before it, the drop count's path (q3,
-  -145.0 ps at placement) must close, and a method is needed for a change of
-  13,735 cells, which can't keep 1.3's placement as the earlier ECOs did. Then signoff/uba_eco4.toml's frozen
-  table and goals, make signoff through uba_eco4, and the hand-off views.
+- The report-entry repair's layout. q6's global routes miss setup by 440.6
+  ps (runs/report_entry.rst, trial q6), with the cause in the placement of
+  the larger block, not settled. Then `make eco4-all` through detailed
+  routing, the own targets ([[goal]]) of signoff/uba_eco4.toml, make signoff
+  through uba_eco4 with its views, and the README's release text.
 - Release 1.3's release run with `--release`, which waits on this, and the
   integration notes, design review table and targets table, which still
   speak of Release 1.2 apart from the timing models and the derate.
@@ -469,6 +481,18 @@ Its layout steps, on the spare ECO's final database:
 Its sign-off configuration is signoff/uba_eco3.toml, and its planted fault is
 tests/cases/event_status_fault.patch.
 
+The report-entry repair's steps, under build/eco4, not yet part of make signoff:
+
+    make eco4-source eco4-cases                    # 1.3's patched sources with eco/report_entry, and its case files
+    make eco4-flow                                 # the patched RTL through Release 1.0's flow in build/eco4/flow, same floorplan
+    make eco4-all signoff-eco4                     # 1.2's spares on that layout, finish, views, pictures; sign-off and own scripts
+
+Its sign-off configuration is signoff/uba_eco4.toml, whose frozen table holds
+ports, pins, pin order and outline to Release 1.3's final database, and its
+planted fault is tests/cases/report_entry_fault.patch. The requirements ask
+for an ECO as a script on the frozen database; this repair adds too many
+cells for that, which is why it is laid out again.
+
 The spare ECO's steps, each under build/eco2, on the QUEUE_LEVEL ECO's final database:
 
     make eco2 eco2-finish eco2-views eco2-picture  # spares and tie cells, tie nets routed, finish, views, spare map
@@ -487,7 +511,7 @@ count does. The hand-off views are listed in the integration notes.
 | rtl | the RTL, one module per file; top module `uba` |
 | views | simulation models of the three SRAM macros, on their LEF pins |
 | tb | the self-checking testbench (ten runs, and four more that count for coverage and mutants), and the formal check of consecutive drift updates |
-| eco | the QUEUE_LEVEL ECO (its patches on 1.0's sources and its script on 1.0's routed database), the spare ECO on 1.1's routed database, and the EVENT_STATUS ECO's patches on 1.1's patched sources with its planted fault |
+| eco | the QUEUE_LEVEL ECO (its patches on 1.0's sources and its script on 1.0's routed database), the spare ECO on 1.1's routed database, the EVENT_STATUS ECO's patches on 1.1's patched sources, and the report-entry repair's patches on 1.3's patched sources |
 | model | the reference model and the generator of the bench's cases |
 | tests | the project's own simulations; tests/cases holds generated inputs and the planted fault of the ECO |
 | constraints | an SDC for each mode and the clocks shared by all three |
