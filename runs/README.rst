@@ -590,3 +590,25 @@ sign-off's record check compares later runs with them.
      - 10,399.6 (cells only, cts)
      - 69,266
      - report_entry.rst
+   * - q6d
+     - 12ab4ec, q6's power grid placed again at density 0.78 (by hand, 4 threads)
+     - place; global route timed in a separate session: -286.3
+     - -84.5
+     - -450.5
+     - -7.1
+     - 0
+     -
+     - 13,920.9
+     - 67,333
+     - report_entry.rst
+   * - q7
+     - 44e1696, occupancy from the reports offered (trial through test-mode hold, 4 threads)
+     - test-hold; global routes timed in a separate session: -588.5 at placement, -891.0 after the tree
+     - +0.2 (cts)
+     - 0 (cts)
+     - +4.1 (cts)
+     - 0
+     -
+     - 10,436.8 (cells only, cts)
+     - 69,657
+     - report_entry.rst

@@ -353,6 +353,67 @@ ps (-422.3 ps at wait_word[1][1235]_reg/D; -379.4 ps at a gate's enable, whose
 setup is 83.5 ps at that slew). The decode is a few gates deep; the time goes
 into the nets of a flag spread over the whole buffer.
 
+Trial q7 ran 44e1696 (4 threads) through the tree. Synthesis gave 66,509
+cells and 12,863.7 um2; 67,893 cells were placed. On the stages' own
+estimates it meets setup as Release 1.0 did:
+
+::
+
+    place          30.8          0.0       -7.5         0    13969.3
+    cts             0.2          0.0        4.1         -      -   69657    10436.8      5.1
+
+A session of its own routed the placed databases globally with the route
+stage's settings and timed them at SS in func with ideal clocks (the same
+script for each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - worst setup (ps)
+     - endpoints below 0 among the 60 worst
+     - worst rx_clk (ps)
+     - global route usage at placement
+   * - q6 (12ab4ec)
+     - -264.9 (a buffer entry)
+     - 75
+     - -46.7
+     - 37.31%
+   * - q6 at density 0.78 (12ab4ec)
+     - -286.3 (drift tracker)
+     - 74
+     - -68.4
+     - 35.52%
+   * - q7 (44e1696)
+     - -588.5 (a buffer entry)
+     - 65
+     - -16.4
+     - 38.92%
+
+The density trial placed q6's 3_pdn.odb again with flow/global_place.tcl at a
+target density of 0.78 in place of 0.50 (0.69 was the lowest the placer
+could use) and ran flow/place.tcl on it, by hand in a scratch folder. It
+lowered the routing demand by 5% but not the slack, so the density is not the
+cause. At q7, after the RTL changes, the worst paths on global routes are all
+in the buffer: its entries, the head register, the write pointer. Between
+the placement's estimate and the global routes, Release 1.0 lost about 90 ps
+(+15.4 to -77.1 ps, b25); q7 loses over 600 ps on the buffer's nets. The
+buffer's 126 arrival data bits and its flags fan out to all 64 entries, and
+its 42-bit read gathers from all of them, so its nets span the area it is
+spread over.
+
+The same script on q7's 5_hold.odb, with the tree built, read -891.0 ps. Its
+worst path runs from u_report_queue.arrived[1]_reg through five buffers of
+the flag's tree and two gates to an AOI221x1 that drives 49.8 fF, with a slew
+of 1,178.8 ps, into a single pin, the D pin of
+u_report_queue.wait_word[1][1034]_reg; the next worst are head-register bits
+(-572.1 ps) and entry gates' enables (-483.9 ps), and the rx correlator reads
+-72.2 ps. The stages' estimates had q7 at +0.2 ps after the tree, Release 1.0
+at +0.1 ps, and 1.0's global routes read -77.1 ps. Whether the nets of q7's
+buffer detour around crowded tracks or the cells lie far apart was not
+looked at: the congestion map of the buffer's area and the placement of that
+AOI221x1 and its flop are the next things to read, before any full run.
+
 SRAM derate
 -----------
 

@@ -37,10 +37,12 @@ block out again with Release 1.0's flow in the same floorplan. Its first full
 run, f1, read -358.7 ps on its global routes and was stopped before detailed
 routing. The RTL changes from 26e731d to 44e1696 cut the logic depth of the
 paths that the trials found (the drop count, the entries' write decode, the
-64-to-1 read, the room sum), but on q6's global routes the block still misses
-setup by 440.6 ps: at 67% utilization the placement spreads units such as the
-drift tracker across the buffer, with nets of up to 77 um, and the arrival
-flags that reach all 64 entries arrive with slews up to 508 ps. make signoff
+64-to-1 read, the room sum). Trial q7 at 44e1696 meets setup on the stages' own estimates
+(+30.8 ps placed and +0.2 ps after the tree; Release 1.0: +15.4 and +0.1 ps), but its global
+routes, timed in a session of its own, miss by 891.0 ps, all worst paths in
+the buffer, whose arrival data and flags reach all 64 entries (a gate there
+drives 49.8 fF into one flop); Release 1.0 lost 77 ps in the same step. A
+placement at a higher density (trial q6d) did not help. make signoff
 does not build Release 1.4, and uba_eco4 is not signed off
 (runs/report_entry.rst).
 
@@ -238,9 +240,10 @@ Closed in Release 1.0:
 
 Open for Release 1.4:
 
-- The report-entry repair's layout. q6's global routes miss setup by 440.6
-  ps (runs/report_entry.rst, trial q6), with the cause in the placement of
-  the larger block, not settled. Then `make eco4-all` through detailed
+- The report-entry repair's layout. q7's global routes miss setup by 891.0
+  ps in the buffer (runs/report_entry.rst, trial q7); the congestion map of
+  its area and the place of its worst gates are to be read before any full
+  run. Then `make eco4-all` through detailed
   routing, the own targets ([[goal]]) of signoff/uba_eco4.toml, make signoff
   through uba_eco4 with its views, and the README's release text.
 - Release 1.3's release run with `--release`, which waits on this, and the
