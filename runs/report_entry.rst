@@ -409,10 +409,15 @@ of 1,178.8 ps, into a single pin, the D pin of
 u_report_queue.wait_word[1][1034]_reg; the next worst are head-register bits
 (-572.1 ps) and entry gates' enables (-483.9 ps), and the rx correlator reads
 -72.2 ps. The stages' estimates had q7 at +0.2 ps after the tree, Release 1.0
-at +0.1 ps, and 1.0's global routes read -77.1 ps. Whether the nets of q7's
-buffer detour around crowded tracks or the cells lie far apart was not
-looked at: the congestion map of the buffer's area and the placement of that
-AOI221x1 and its flop are the next things to read, before any full run.
+at +0.1 ps, and 1.0's global routes read -77.1 ps.
+
+In q7's 5_hold.odb that AOI221x1 (_112912_) lies at x = 39.6, y = 82.4 um
+and its flop at x = 62.5, y = 83.2 um, 23 um apart, and the buffer that
+drives the gate's select and nine like gates sits beside it. A 23 um net
+would load its driver with a few fF, not 49.8 fF, so the global router took
+that net far around, which points at crowded tracks in the buffer's area
+rather than at the distance between cells. The congestion map of that area
+is the next thing to read, before any full run.
 
 SRAM derate
 -----------

@@ -41,7 +41,8 @@ paths that the trials found (the drop count, the entries' write decode, the
 (+30.8 ps placed and +0.2 ps after the tree; Release 1.0: +15.4 and +0.1 ps), but its global
 routes, timed in a session of its own, miss by 891.0 ps, all worst paths in
 the buffer, whose arrival data and flags reach all 64 entries (a gate there
-drives 49.8 fF into one flop); Release 1.0 lost 77 ps in the same step. A
+drives 49.8 fF into a flop 23 um away, so the router took that net far
+around); Release 1.0 lost 77 ps in the same step. A
 placement at a higher density (trial q6d) did not help. make signoff
 does not build Release 1.4, and uba_eco4 is not signed off
 (runs/report_entry.rst).
@@ -241,9 +242,9 @@ Closed in Release 1.0:
 Open for Release 1.4:
 
 - The report-entry repair's layout. q7's global routes miss setup by 891.0
-  ps in the buffer (runs/report_entry.rst, trial q7); the congestion map of
-  its area and the place of its worst gates are to be read before any full
-  run. Then `make eco4-all` through detailed
+  ps in the buffer (runs/report_entry.rst, trial q7), where nets between
+  cells 23 um apart are routed far around; the congestion map of its area is
+  to be read before any full run. Then `make eco4-all` through detailed
   routing, the own targets ([[goal]]) of signoff/uba_eco4.toml, make signoff
   through uba_eco4 with its views, and the README's release text.
 - Release 1.3's release run with `--release`, which waits on this, and the
