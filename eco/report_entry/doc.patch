@@ -26,7 +26,7 @@
  
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -237,9 +237,14 @@
+@@ -237,9 +237,15 @@
  Reports and configuration
  ~~~~~~~~~~~~~~~~~~~~~~~~~
  
@@ -37,14 +37,15 @@
 +stamp never waits. Offset and truncated-burst reports come at most once a
 +burst and have a one-entry holding register each. Absent, drift and unsolicited
 +reports come up to three in a cycle, and two a word in a drain of grants with
-+hits, so they wait in arrival order in a buffer of 64 entries in flops. Every
-+report counts against the queue's 64 from the cycle in which it arrives, so the
-+buffer can't overflow and a report is dropped only when the queue holds 64.
++hits, so they wait in arrival order in a buffer of 66 entries in flops, three
++banks of 22 that take at most one report each a cycle. Every report counts
++against the queue's 64 from the cycle in which it arrives, so the buffer can't
++overflow and a report is dropped only when the queue holds 64.
 +When the queue is empty a report goes straight to the output register.
  
  APB writes reach the rx and sys domains through a request and acknowledge
  handshake with held data. Each register lives in the domain that uses it.
-@@ -257,6 +262,11 @@
+@@ -257,6 +263,11 @@
  never hides a drop. The flag is added by a metal-only ECO from the spare cells
  of Release 1.2, as in case 2 of section Spare cells.
  

@@ -44,7 +44,7 @@
  
      localparam int SOURCES = 6;
 +    localparam int DIRECT = 3;          // time stamp, offset and truncated burst enter by priority
-+    localparam int WAIT_DEPTH = 64;
++    localparam int WAIT_DEPTH = 66;     // three banks of 22
 +    localparam int WAIT_BITS = 42;      // kind, ONU and the low 32 bits
  
      // Bits a held report keeps, the rest are constant for its type
@@ -69,7 +69,7 @@
  
      assign source_valid = {unsolicited_report_valid, drift_report_valid, absent_report_valid, trunc_valid, offset_report_valid, stamp_valid};
      assign source_word[0] = stamp_report_word;
-@@ -73,51 +68,225 @@
+@@ -73,51 +68,250 @@
      assign source_word[4] = drift_report_word;
      assign source_word[5] = unsolicited_report_word;
  
@@ -173,17 +173,25 @@
 +    // WAITING REPORTS
 +    // Absent, drift and unsolicited reports come up to three a cycle, two a word in a drain of
 +    // grants with hits, against one entry a cycle. They are registered as they arrive and written
-+    // in arrival order into 64 entries. The pointers are one-hot, so each entry's write enable
-+    // is a gate or two on flops beside it. The oldest report is moved into a head register,
-+    // from which the entry takes it, so the 64-entry read mux ends at a flop.
++    // in arrival order into 66 entries in three banks, entry p in bank p mod 3. The reports of a
++    // cycle go to consecutive entries, so each bank takes at most one: its word is selected once
++    // for the bank and goes straight to the entries' flops, with no select at each entry. The
++    // pointers are one-hot, so each entry's write enable is a gate or two on flops beside it.
++    // The oldest report is moved into a head register, from which the entry takes it, so the
++    // read mux over the entries ends at a flop. At most 64 reports wait, since each counts
++    // against the queue's 64.
++    localparam int BANKS = 3;
 +    logic [WAIT_BITS-1:0]    wait_word [WAIT_DEPTH];
 +    logic [WAIT_DEPTH-1:0]   write_slot;         // one-hot, the next entry to write
 +    logic [WAIT_DEPTH-1:0]   read_slot;          // one-hot, the oldest entry
-+    logic [6:0]              stored_waiting;     // in the 64 entries, the head register not counted
++    logic [BANKS-1:0]        write_bank;         // one-hot, the bank of the next entry to write
++    logic [6:0]              stored_waiting;     // in the entries, the head register not counted
 +    logic [WAIT_BITS-1:0]    arrival_word [DIRECT];
 +    logic [WAIT_BITS-1:0]    arrived_word [DIRECT];
++    logic [WAIT_BITS-1:0]    ordered_word [BANKS];   // the reports of the cycle in arrival order
++    logic [WAIT_BITS-1:0]    bank_word [BANKS];
 +    logic [DIRECT-1:0]       stored;
-+    logic [1:0]              position [DIRECT];
++    logic [BANKS-1:0]        at_least;           // at_least[j]: more than j reports stored
 +    logic [1:0]              stored_number;
 +    logic [WAIT_BITS-1:0]    oldest_word;
 +    logic [WAIT_BITS-1:0]    head_word;
@@ -214,26 +222,30 @@
 +    end
 +
 +    assign stored = arrived;
++    assign stored_number = 2'(stored[0]) + 2'(stored[1]) + 2'(stored[2]);
++    assign at_least = {&stored, (stored[0] && stored[1]) || (stored[0] && stored[2]) || (stored[1] && stored[2]), |stored};
++
++    // The j-th stored report of the cycle goes to the j-th entry from the write pointer, in bank
++    // write_bank + j
++    assign ordered_word[0] = stored[0] ? arrived_word[0] : stored[1] ? arrived_word[1] : arrived_word[2];
++    assign ordered_word[1] = stored[0] && stored[1] ? arrived_word[1] : arrived_word[2];
++    assign ordered_word[2] = arrived_word[2];
 +
 +    always_comb begin
-+        logic [1:0] earlier;
-+
-+        earlier = '0;
-+        for (int k = 0; k < DIRECT; k++) begin
-+            position[k] = earlier;
-+            earlier = earlier + 2'(stored[k]);
++        for (int b = 0; b < BANKS; b++) begin
++            bank_word[b] = '0;
++            for (int j = 0; j < BANKS; j++) begin
++                bank_word[b] = bank_word[b] | (ordered_word[j] & {WAIT_BITS{write_bank[(b - j + BANKS) % BANKS]}});
++            end
 +        end
-+        stored_number = earlier;
 +    end
 +
-+    // Entry e takes the k-th stored report when the write pointer stands position[k] entries
-+    // before it
 +    always_ff @(posedge clk) begin
 +        for (int e = 0; e < WAIT_DEPTH; e++) begin
-+            for (int k = 0; k < DIRECT; k++) begin
-+                if (stored[k] && write_slot[(e - int'(position[k]) + WAIT_DEPTH) % WAIT_DEPTH]) begin
-+                    wait_word[e] <= arrived_word[k];
-+                end
++            if ((write_slot[e] && at_least[0])
++                    || (write_slot[(e + WAIT_DEPTH - 1) % WAIT_DEPTH] && at_least[1])
++                    || (write_slot[(e + WAIT_DEPTH - 2) % WAIT_DEPTH] && at_least[2])) begin
++                wait_word[e] <= bank_word[e % BANKS];
 +            end
 +        end
 +    end
@@ -258,16 +270,29 @@
 +    always_ff @(posedge clk) begin
 +        if (reset) begin
 +            write_slot <= WAIT_DEPTH'(1);
++            write_bank <= BANKS'(1);
 +            read_slot <= WAIT_DEPTH'(1);
 +            stored_waiting <= '0;
 +            head_valid <= 1'b0;
 +            wait_count <= '0;
 +        end else begin
 +            case (stored_number)
-+                2'd0: write_slot <= write_slot;
-+                2'd1: write_slot <= {write_slot[WAIT_DEPTH-2:0], write_slot[WAIT_DEPTH-1]};
-+                2'd2: write_slot <= {write_slot[WAIT_DEPTH-3:0], write_slot[WAIT_DEPTH-1:WAIT_DEPTH-2]};
-+                default: write_slot <= {write_slot[WAIT_DEPTH-4:0], write_slot[WAIT_DEPTH-1:WAIT_DEPTH-3]};
++                2'd0: begin
++                    write_slot <= write_slot;
++                    write_bank <= write_bank;
++                end
++                2'd1: begin
++                    write_slot <= {write_slot[WAIT_DEPTH-2:0], write_slot[WAIT_DEPTH-1]};
++                    write_bank <= {write_bank[BANKS-2:0], write_bank[BANKS-1]};
++                end
++                2'd2: begin
++                    write_slot <= {write_slot[WAIT_DEPTH-3:0], write_slot[WAIT_DEPTH-1:WAIT_DEPTH-2]};
++                    write_bank <= {write_bank[BANKS-3:0], write_bank[BANKS-1:BANKS-2]};
++                end
++                default: begin
++                    write_slot <= {write_slot[WAIT_DEPTH-4:0], write_slot[WAIT_DEPTH-1:WAIT_DEPTH-3]};
++                    write_bank <= write_bank;
++                end
 +            endcase
 +            if (head_load) begin
 +                read_slot <= {read_slot[WAIT_DEPTH-2:0], read_slot[WAIT_DEPTH-1]};
@@ -311,7 +336,7 @@
      logic [5:0]  write_address;
      logic [5:0]  read_address;
      logic        read_loaded;
-@@ -137,6 +306,7 @@
+@@ -137,6 +331,7 @@
      (* keep *) logic [1:0]      output_case;
      (* keep *) logic [1:0][6:0] queue_case;
      (* keep *) logic [1:0][6:0] stored_case;
@@ -319,7 +344,7 @@
      (* keep *) logic [5:0]      next_write_address;
      (* keep *) logic [5:0]      next_read_address;
      (* keep *) logic [63:0]     output_next;
-@@ -157,6 +327,9 @@
+@@ -157,6 +352,9 @@
              loaded_case[ready] = read_case[ready] || (read_loaded && !unload);
              valid_case[ready] = output_free ? bypass || unload : report_tvalid;
              output_case[ready] = bypass || unload;
@@ -329,7 +354,7 @@
  
              case ({push_case[ready], unload})
                  2'b10: queue_case[ready] = queue_count + 7'd1;
-@@ -191,12 +364,14 @@
+@@ -191,12 +389,14 @@
      always_ff @(posedge clk) begin
          if (reset) begin
              queue_count <= '0;
@@ -344,7 +369,7 @@
              stored_count <= stored_case[report_tready];
              if (push) begin
                  write_address <= next_write_address;
-@@ -226,14 +401,53 @@
+@@ -226,14 +426,53 @@
      end
  
      // EVENTS
