@@ -54,13 +54,17 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.hash
 	@tail -n 2 $(BUILD_DIR)/place.rpt
 
 # SCAN CHAINS
+# An ECO's layout may run the stage through a script of its own that sources this one
+SCAN_SCRIPT ?= flow/scan_stitch.tcl
+SCAN_INPUTS ?= flow/scan_stitch.tcl
+
 scan: $(BUILD_DIR)/4_scan.odb
 
 $(BUILD_DIR)/scan.hash: $(BUILD_DIR)/4_place.odb FORCE
-	$(call update_hash,flow/scan_stitch.tcl flow/check_supply.tcl $(TIMING_SETUP) $<,$(SDC_FILE))
+	$(call update_hash,$(SCAN_INPUTS) flow/check_supply.tcl $(TIMING_SETUP) $<,$(SDC_FILE))
 
 $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/scan.hash
-	$(call run_stage,scan,$(OPENROAD) flow/scan_stitch.tcl)
+	$(call run_stage,scan,$(OPENROAD) $(SCAN_SCRIPT))
 	@cat $(BUILD_DIR)/scan_chains.rpt
 
 # CLOCK TREE AND ROUTING

@@ -29,8 +29,8 @@ eco4-cases: $(ECO4_SOURCE)/design.json
 	python3 flow/eco_cases.py $(ECO4_SOURCE) eco/report_entry/cases.patch $(ECO3_SOURCE)
 
 # LAYOUT OF THE PATCHED RTL
-# The repair adds about 13,700 cells to the synthesized netlist, and a flat netlist keeps no
-# boundary of the report queue's old logic, so 1.3's placement can't be kept. Release 1.0's
+# The repair adds about 2,970 flops to the synthesized netlist and replaces the report queue's
+# entry logic, of which a flat netlist keeps no boundary, so 1.3's placement can't be kept. Release 1.0's
 # flow lays the patched RTL out again from synthesis, in build/eco4/flow, with the floorplan
 # that its scripts make for every release: the frozen outline, pins, pin order, macros and
 # power grid, which sign-off compares with release 1.3's final database. Release 1.2's spare
@@ -40,8 +40,11 @@ ECO4_FLOW := $(ECO4_DIR)/flow
 
 .PHONY: eco4-flow eco4 eco4-finish eco4-views eco4-picture eco4-all
 
+# The scan stage runs through eco/report_entry/scan_stitch.tcl, which buffers an input port
+# that the place stage's repair left driving buffers alone (scan_en in this netlist)
 eco4-flow: $(ECO4_SOURCE)/design.json
-	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO4_FLOW) FILES="$(ECO4_FILES)" DESIGN_JSON=$(ECO4_SOURCE)/design.json finish
+	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO4_FLOW) FILES="$(ECO4_FILES)" DESIGN_JSON=$(ECO4_SOURCE)/design.json \
+	    SCAN_SCRIPT=eco/report_entry/scan_stitch.tcl SCAN_INPUTS="eco/report_entry/scan_stitch.tcl flow/scan_stitch.tcl" finish
 
 # SPARE CELLS
 ECO4_START := $(ECO4_FLOW)/6_final.odb

@@ -155,8 +155,9 @@ odb = "build/eco4/6_final.odb"
 gds = "build/eco4/6_final.gds"
 
 # FROZEN
-# The repair adds about 13,700 cells to the synthesized netlist, which a flat netlist can't
-# place among release 1.3's cells, so the block is placed, scanned, clocked and routed again.
+# The repair adds about 2,970 flops to the synthesized netlist and replaces the report queue's
+# entry logic, which a flat netlist can't place among release 1.3's cells, so the block is
+# placed, scanned, clocked and routed again.
 # What chip integration has built around stays as release 1.3 has it.
 [frozen]
 start = "build/eco3/6_final.odb"
