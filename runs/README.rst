@@ -612,3 +612,14 @@ sign-off's record check compares later runs with them.
      - 10,436.8 (cells only, cts)
      - 69,657
      - report_entry.rst
+   * - q8
+     - 5c25e5f, buffer in three banks (trial through test-mode hold, 4 threads)
+     - test-hold; global routes timed in a separate session: -37.1 at placement, -60.9 after the tree
+     - +0.2 (cts)
+     - 0 (cts)
+     - +4.9 (cts)
+     - 0
+     -
+     - 9,840.9 (cells only, cts)
+     - 63,313
+     - report_entry.rst

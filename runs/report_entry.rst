@@ -419,6 +419,73 @@ that net far around, which points at crowded tracks in the buffer's area
 rather than at the distance between cells. The congestion map of that area
 is the next thing to read, before any full run.
 
+Trial q8: a buffer in three banks
+---------------------------------
+
+In q7's buffer each entry chose its word from the three arrival registers, so
+the 126 arrival data bits reached every one of the 64 entries through a 3-way
+select at each, 2,688 such gates in all. At 5c25e5f the buffer has 66 entries
+in three banks of 22 (entry p in bank p mod 3). A cycle's reports go to
+consecutive entries, so each bank takes at most one. Its word is selected once
+for the bank and goes straight to the D pins of its 22 entries, and each
+entry's write enable is still a gate or two on the one-hot pointer beside it.
+Every report counts against the queue's 64, so at most 64 entries are in use.
+The congestion map of q7's buffer area was not read. The change follows from
+the count of entry data inputs that the arrival registers feed, 8,064 in q7
+(126 bits into each of 64 entries) and 2,772 now (each bank's 42 bits into
+its 22 entries), behind 378 inputs of the banks' selects.
+
+Synthesis gave 59,282 cells and 12,043.7 um2 (q7: 66,509 and 12,863.7 um2),
+with 9,566 flops and 122 clock gates. Trial q8 ran 5c25e5f from synthesis
+through test-mode hold (4 threads). The scan stage stopped at first:
+
+::
+
+    Error: scan_stitch.tcl, 313 1 ports without a buffer: scan_en
+
+The place stage's repair had left scan_en driving two buffers of its own tree
+and nothing else, and buffer_ports passes a port whose loads are all buffers.
+Since 3c1aff5 the ECO's layout runs the scan stage through
+eco/report_entry/scan_stitch.tcl, which buffers such a port right after
+buffer_ports and then runs the stage as Release 1.0 has it. With it q8 went
+on through the tree:
+
+::
+
+    place          12.0          0.0       -7.0         0    13188.9
+    cts             0.2          0.0        4.9         -      -   63313     9840.9      3.4
+
+The same global-route session as for q6 and q7 read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - worst setup (ps)
+     - where
+     - global route usage
+   * - q7, placed
+     - -588.5
+     - a buffer entry
+     - 38.92%
+   * - q8, placed
+     - -37.1
+     - rx correlator (sys_clk -29.3, time-stamp unit)
+     - 30.61%
+   * - q7, after the tree
+     - -891.0
+     - a buffer entry
+     -
+   * - q8, after the tree
+     - -60.9
+     - rx correlator (sys_clk -48.8, time-stamp unit)
+     -
+
+No report-queue path is among the six worst of either clock, and global
+routing ends without overflow. Release 1.0 read -77.1 ps at the same step, and
+its route stage's repair on global routes took it to +19.0 ps, so the full run
+f2 followed.
+
 SRAM derate
 -----------
 
