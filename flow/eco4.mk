@@ -95,5 +95,9 @@ $(ECO4_DIR)/6_final_spares.png: $(ECO4_DIR)/6_final.gds flow/picture.tcl flow/pi
 	    >> $(ECO4_DIR)/6_final_spares_picture.log 2>&1 || { tail -n 20 $(ECO4_DIR)/6_final_spares_picture.log; exit 1; }
 	@echo "picture: $@"
 
-# eco3-all gives the start database that sign-off compares the frozen floorplan with
-eco4-all: eco3-all eco4-flow eco4-finish eco4-views eco4-picture
+# The layout reads only the patched sources, so make signoff builds it beside the releases
+# before it. eco3-all gives the start database that sign-off compares the frozen floorplan with.
+.PHONY: eco4-layout
+eco4-layout: eco4-flow eco4-finish eco4-views eco4-picture
+
+eco4-all: eco3-all eco4-layout

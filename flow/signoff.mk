@@ -1,9 +1,10 @@
 # SIGN-OFF
 # Release 1.0 to GDS, its sign-off and own scripts, then the QUEUE_LEVEL ECO on its
-# final database, the spare cells on the ECO's and the EVENT_STATUS ECO on the spares',
-# each with its sign-off and the same scripts on its layout. A release's checks run in
-# the background while the next one is built, since each ECO reads only the final
-# database before it. All parts run even when one fails, and the target fails if any did.
+# final database, the spare cells on the ECO's, the EVENT_STATUS ECO on the spares' and
+# the report-entry repair laid out again in the same floorplan, each with its sign-off and
+# the same scripts on its layout. A release's checks run in the background while the next
+# one is built, since each ECO reads only the final database before it. All parts run even
+# when one fails, and the target fails if any did.
 SIGNOFF_SCRIPTS = clock-budget layout-check scan-shift slvt-share four-state controller-sim \
     controller-sim-final views-check
 # Scan shift and the four-state bench run on the routed netlist
@@ -30,31 +31,45 @@ ECO4_SCRIPT_SETTINGS = BUILD_DIR=$(ECO4_DIR) LAYOUT_FLOORPLAN_ODB=$(ECO4_FLOW)/2
 
 .PHONY: signoff signoff-uba signoff-eco1 signoff-eco2 signoff-eco3 signoff-eco4 eco1-all
 
-# The views are independent OpenROAD runs, four at a time
-signoff: finish
-	@$(MAKE) --no-print-directory -j 4 views
+# Release 1.4's layout is built from the start, beside Release 1.0's flow, and its sign-off
+# waits for Release 1.3's final database. The views are independent OpenROAD runs, four at
+# a time.
+signoff:
+	@mkdir -p $(BUILD_DIR)
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-uba > $(BUILD_DIR)/signoff_uba.log 2>&1 & \
-	uba=$$!; \
+	$(MAKE) --no-print-directory eco4-layout > $(BUILD_DIR)/eco4_layout.log 2>&1 & \
+	eco4=$$!; \
+	uba=""; \
 	eco1=""; \
 	eco2=""; \
-	if $(MAKE) --no-print-directory eco1-all; then \
-	    $(MAKE) --no-print-directory signoff-eco1 > $(BUILD_DIR)/signoff_eco1.log 2>&1 & \
-	    eco1=$$!; \
-	    if $(MAKE) --no-print-directory eco2-all; then \
-	        $(MAKE) --no-print-directory signoff-eco2 > $(BUILD_DIR)/signoff_eco2.log 2>&1 & \
-	        eco2=$$!; \
-	        $(MAKE) --no-print-directory eco3-all && $(MAKE) --no-print-directory signoff-eco3 || failed=1; \
-	    else \
-	        failed=1; \
+	eco3=""; \
+	if $(MAKE) --no-print-directory finish && $(MAKE) --no-print-directory -j 4 views; then \
+	    $(MAKE) --no-print-directory signoff-uba > $(BUILD_DIR)/signoff_uba.log 2>&1 & \
+	    uba=$$!; \
+	    if $(MAKE) --no-print-directory eco1-all; then \
+	        $(MAKE) --no-print-directory signoff-eco1 > $(BUILD_DIR)/signoff_eco1.log 2>&1 & \
+	        eco1=$$!; \
+	        if $(MAKE) --no-print-directory eco2-all; then \
+	            $(MAKE) --no-print-directory signoff-eco2 > $(BUILD_DIR)/signoff_eco2.log 2>&1 & \
+	            eco2=$$!; \
+	            if $(MAKE) --no-print-directory eco3-all; then \
+	                $(MAKE) --no-print-directory signoff-eco3 > $(BUILD_DIR)/signoff_eco3.log 2>&1 & \
+	                eco3=$$!; \
+	            fi; \
+	        fi; \
 	    fi; \
+	fi; \
+	wait $$eco4 || failed=1; \
+	cat $(BUILD_DIR)/eco4_layout.log; \
+	if [ -n "$$eco3" ] && [ $$failed -eq 0 ]; then \
+	    $(MAKE) --no-print-directory signoff-eco4 || failed=1; \
 	else \
 	    failed=1; \
 	fi; \
-	wait $$uba || failed=1; \
-	cat $(BUILD_DIR)/signoff_uba.log; \
+	if [ -n "$$uba" ]; then wait $$uba || failed=1; cat $(BUILD_DIR)/signoff_uba.log; else failed=1; fi; \
 	if [ -n "$$eco1" ]; then wait $$eco1 || failed=1; cat $(BUILD_DIR)/signoff_eco1.log; else failed=1; fi; \
 	if [ -n "$$eco2" ]; then wait $$eco2 || failed=1; cat $(BUILD_DIR)/signoff_eco2.log; else failed=1; fi; \
+	if [ -n "$$eco3" ]; then wait $$eco3 || failed=1; cat $(BUILD_DIR)/signoff_eco3.log; else failed=1; fi; \
 	test $$failed -eq 0
 
 signoff-uba:
@@ -89,6 +104,5 @@ signoff-eco2: eco2-all
 signoff-eco3: eco3-all
 	$(call signoff_eco,eco3,$(ECO3_DIR),$(ECO3_SCRIPTS),$(ECO3_SCRIPT_SETTINGS))
 
-# Release 1.4's layout is not yet part of make signoff, which it joins once it meets timing
 signoff-eco4: eco4-all
 	$(call signoff_eco,eco4,$(ECO4_DIR),$(ECO4_SCRIPTS),$(ECO4_SCRIPT_SETTINGS))

@@ -163,3 +163,15 @@ gds = "build/eco4/6_final.gds"
 start = "build/eco3/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.0's flow lays the patched RTL out again inside release 1.3's floorplan, so cells, clock tree and wires are new, while ports, pin shapes, pin order and the die and core outline are release 1.3's"
+
+# ECO TARGETS
+# The fix must fit release 1.3's core within the utilization that placement repair keeps
+# to, and costs the buffer's 66 entries of 42 bits, their pointers and the head register,
+# about 2,970 flops on release 1.3's 6,599
+[[goal]]
+figure = "utilisation_pct"
+max = 70
+
+[[goal]]
+figure = "registers"
+max = 9700
