@@ -112,6 +112,62 @@ Second review
      - A 64-cycle time-out ends the access with apb_slverr, and the late acknowledge is discarded.
      - Bench run test=apb.
 
+Report-entry change
+-------------------
+
+The change to the report queue's entry for Release 1.4 (a buffer of 66
+entries in three banks for absent, drift and unsolicited reports, and an
+occupancy register that counts every report against the queue's 64) was
+reviewed in the same way, against the requirements, the specification, the
+interface note and a short description of the change. Three findings came from
+that description's wording and not from the design, and are kept with the
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With report_tready low, a count that keeps a report until it leaves the output register drops the 65th report, and one waiting report reads 1 in QUEUE_LEVEL.
+     - high
+     - None in the design. A report leaves the count as it enters the output register, straight or from the queue, as the interface note states (section Queue levels). The description said otherwise.
+     - The occupancy assertion in report_queue, which holds the count equal to the reports held in every bench run, and test=entry_full, which fills queue and output register with 65 reports.
+   * - E2
+     - At a count of 63 with three reports offered, subtracting the two refused reports from the count saturated at 64 leaves 62 with 64 held.
+     - medium
+     - None in the design. Refused reports never enter the count, which is the count plus the reports offered, saturated at 64, less those that enter the output register or are lost at a full holding register.
+     - The occupancy assertion and test=entry_full.
+   * - E3
+     - With room for one, a time stamp and an absent report in one cycle. The interface note said only that each is queued.
+     - medium
+     - The interface note (section Where requests meet) states that as many enter as there is room for, which of them is free, and each of the rest is dropped and counted.
+     - test=entry_full, which takes each type's reports as a prefix of the model's and checks the drop count.
+   * - E4
+     - An unsolicited report with offset k = 37 leaves the 42-bit entry with k = 0 if only kind, ONU and the low 32 bits are kept.
+     - medium
+     - None in the design. An unsolicited report keeps k in the entry's ONU bits. The description left it out.
+     - test=entry and the workload run, which compare every unsolicited report with the model.
+   * - E5
+     - A drop in the cycle before a clearing write to EVENT_STATUS leaves the bit set, where the interface note read it as cleared, since drops are now counted a cycle later.
+     - low
+     - The interface note (section Event status) states the one-cycle lag of the bit and of REPORT_DROP_COUNT and this case.
+     - No directed case. The sweep of test=event_status puts drops within a few cycles of an access and checks the bit against the count read with it, not against the cycle of the drop.
+   * - E6
+     - An epoch entry at nearly every word while grants are queued makes an offset report a word, and with truncated bursts every few words the time stamp, offset and truncated-burst sources offer more than one report a cycle, so the truncated-burst holding register overflows with the queue nearly empty.
+     - low
+     - None in Release 1.4. It needs epoch entries at nearly every word with grants queued, which the interface note advises against (section Grants). Listed in the README's known weaknesses.
+     - No run.
+   * - E7
+     - The specification's sizes did not include the buffer, about 2,770 flops, or the utilization that it brings to the frozen core.
+     - medium
+     - The specification (section Sizes and margins) gives Release 1.4's synthesized size and its utilization at the floorplan.
+     - The sign-off size and placement checks of uba_eco4, and its own target of at most 70% utilization.
+
 What has run
 ------------
 

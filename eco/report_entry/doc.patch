@@ -24,6 +24,32 @@
    queue reads 64 with 65 reports held. A report that goes straight to the
    output register is never counted.
  
+@@ -641,6 +645,12 @@
+ therefore reads 1 exactly when a report has been dropped in or after the cycle
+ of the last clear, or since sys_rst_n was released.
+ 
++From release 1.4 the drops of a cycle are counted one sys_clk cycle later, so
++the bit is set and REPORT_DROP_COUNT advances in the cycle after the drop. A
++drop in the cycle before a clearing write then also leaves the bit set, and
++the bit reads 1 exactly when a report has been dropped in or after the cycle
++before the last clear.
++
+ APB transfers
+ -------------
+ 
+@@ -695,9 +705,11 @@
+      - the time base is loaded at once and queued grants are compared with it
+    * - reports of different types in one cycle
+      - each is queued, order between types free
++   * - reports of different types in one cycle with room for fewer of them (from release 1.4)
++     - as many enter as there is room for, which of them is free, and each of the rest is dropped and counted
+    * - QUEUE_LEVEL read in the cycle in which a grant or report enters or leaves its queue
+      - the read returns the level before that change
+-   * - report dropped in the cycle in which a write of 1 clears EVENT_STATUS
++   * - report dropped in the cycle in which a write of 1 clears EVENT_STATUS, or from release 1.4 in the cycle before
+      - the bit stays set
+ 
+ Resets
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -237,9 +237,15 @@
@@ -57,3 +83,15 @@
  Memories
  --------
  
+@@ -650,6 +661,11 @@
+ 3,839 um2 of macros. The outline is frozen with the RTL, and the figures are
+ then recorded here.
+ 
++From Release 1.4 the report queue's buffer of 66 entries of 42 bits, with its
++pointers and head register, adds about 2,970 flops. Its synthesized netlist has
++59,282 cells and 8,283 um2 of cells, so the frozen core is 58.98% utilized at
++the floorplan.
++
+ Repair before detailed routing works on estimates, so we set its margins from
+ a comparison on b08c's routed block (before its ECO), read once with a fresh
+ global route and once with its own extraction, func at SS:
