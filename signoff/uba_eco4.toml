@@ -36,8 +36,8 @@ reason = "scan flops are swapped and stitched into eight chains after placement,
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup3"]
-reason = "the lockup latch between the pclk and sys_clk parts of chain 3 holds the last pclk bit for half a tck period, so the sys_clk tree may be late by that much in shift"
+names = ["scan_lockup2"]
+reason = "the lockup latch between the pclk and sys_clk parts of chain 2 holds the last pclk bit for half a tck period, so the sys_clk tree may be late by that much in shift; release 1.4's netlist gives the rx domain two chains, so the pclk and sys group's first chain is chain 2"
 
 [[allow]]
 what = "unread_input"
