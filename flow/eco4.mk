@@ -46,12 +46,27 @@ eco4-flow: $(ECO4_SOURCE)/design.json
 	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO4_FLOW) FILES="$(ECO4_FILES)" DESIGN_JSON=$(ECO4_SOURCE)/design.json \
 	    SCAN_SCRIPT=eco/report_entry/scan_stitch.tcl SCAN_INPUTS="eco/report_entry/scan_stitch.tcl flow/scan_stitch.tcl" finish
 
+# HOLD AT FF
+# Input ports' hold in func at FF, timed as sign-off times it, on the flow's routed database
+$(ECO4_DIR)/hold.hash: eco4-flow FORCE
+	@mkdir -p $(ECO4_DIR)
+	@{ sha256sum eco/report_entry/hold.tcl flow/clock_cells.tcl $(TIMING_SETUP) $(ECO4_FLOW)/6_final.odb \
+	    $(ECO4_FLOW)/6_final.spef; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
+
+$(ECO4_DIR)/6_hold.odb: $(ECO4_DIR)/hold.hash
+	@echo "eco4 hold: eco/report_entry/hold.tcl"
+	@env BUILD_DIR=$(ECO4_DIR) SDC_FILE=constraints/$(DESIGN)_func.sdc HOLD_IN=$(ECO4_FLOW)/6_final.odb \
+	    HOLD_SPEF=$(ECO4_FLOW)/6_final.spef HOLD_OUT=$@ $(OPENROAD) eco/report_entry/hold.tcl \
+	    > $(ECO4_DIR)/hold.log 2>&1 || { tail -n 30 $(ECO4_DIR)/hold.log; exit 1; }
+	@grep "^hold func FF" $(ECO4_DIR)/hold.log
+
 # SPARE CELLS
-ECO4_START := $(ECO4_FLOW)/6_final.odb
+ECO4_START := $(ECO4_DIR)/6_hold.odb
 
 eco4: $(ECO4_DIR)/6_eco.odb
 
-$(ECO4_DIR)/splice.hash: eco4-flow FORCE
+$(ECO4_DIR)/splice.hash: $(ECO4_START) FORCE
 	@{ sha256sum eco/spare_cells/eco.tcl eco/spare_cells/groups.py flow/kit.tcl $(ECO4_START); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
 	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
