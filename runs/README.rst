@@ -12,7 +12,8 @@ configuration, as written by ``signoff run CONFIGURATION --record``: uba from
 the release run b16, and uba_eco1 from the ECO's trial e5, which a run on the
 release run b17's build folder wrote again unchanged, and uba_eco2 from the
 spare ECO's trial s1, which a run on the release run b22's build folder wrote
-again unchanged, and uba_eco3 from the EVENT_STATUS ECO's trial t4. The
+again unchanged, uba_eco3 from the EVENT_STATUS ECO's trial t4, and
+uba_eco4 from run f2 of Release 1.4. The
 sign-off's record check compares later runs with them.
 
 .. list-table::
@@ -622,4 +623,15 @@ sign-off's record check compares later runs with them.
      -
      - 9,840.9 (cells only, cts)
      - 63,313
+     - report_entry.rst
+   * - f2
+     - ca81a68 with make eco4-flow (8 threads), in b25's clone; 0e4f3f8 with the hold stage and make eco4-all
+     - sign-off of uba_eco4 (SIGNOFF PASS)
+     - +28.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 10,290.5 (cells only)
+     - 67,229
      - report_entry.rst

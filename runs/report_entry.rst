@@ -486,6 +486,116 @@ routing ends without overflow. Release 1.0 read -77.1 ps at the same step, and
 its route stage's repair on global routes took it to +19.0 ps, so the full run
 f2 followed.
 
+Run f2: the whole flow on the banked buffer
+-------------------------------------------
+
+f2 ran ``make eco4-flow`` (8 threads) at ca81a68 in the clone of b25, whose
+build folder held Release 1.0 to 1.3 from b25. Its stages up to test-mode hold
+equal q8's to the figure. Release 1.0's route stage and its ECO rounds on the
+routed database closed it:
+
+::
+
+    grt        -60.9     -7596.6     -45.2         0      -   64608     9935.4      0.8
+    grt_scaled    -169.3    -66917.8     -40.5         0      -   64608     9935.4      1.0
+    repair     -12.0       -12.0       8.6         0      -   66205    10176.9     10.8
+    route      -12.0       -12.0       8.6         0      0   66205    10176.9     44.5
+    shift      377.5         0.0      10.0         -      0   66335    10186.4     16.2
+    capture     28.6         0.0      10.0         -      0   66347    10187.3     16.9
+    func        28.6         0.0      10.0         -      0   66351    10187.6     17.4
+    final       28.6         0.0      10.0         -      -   66351    10187.6      3.0
+
+The repair on global routes left one endpoint at -12.0 ps. On the extracted
+routes the shift round read -3.8 ps of hold and touched 260 nets, and the
+capture round read +28.6 ps of setup and -2.9 ps of hold. The rounds routed
+only the nets that they changed and left no router marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - Release 1.0 (b25)
+     - f2
+   * - global routes, setup (ps)
+     - -77.1
+     - -60.9
+   * - after the repair on global routes (ps)
+     - +19.0
+     - -12.0
+   * - final, setup at SS (ps)
+     - +36.3
+     - +28.6
+   * - final, hold (ps)
+     - +10.0
+     - +10.0
+   * - standard cells, final
+     - 60,632
+     - 66,351
+   * - cell area, final (um2)
+     - 8,484.3
+     - 10,187.6
+
+Hold at FF and sign-off of f2
+-----------------------------
+
+After 1.2's spares, finish and views (make eco4-all), the first sign-off run
+of uba_eco4 on f2 failed two checks:
+
+::
+
+    FAIL  structure    5 of 7 items passed, 66 s
+            fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup2
+    FAIL  slack        52 of 54 items passed, 288 s
+            fail hold/func/FF: -0.000315 ns (at least 0), rx_data[26] to u_rx_correlator.window[90]_reg/D; 1 of 20868 endpoints miss, by 0.000315 ns in all
+
+Release 1.4's netlist gives the rx domain two chains, so the pclk and sys
+group's first chain, and its lockup latch, is chain 2, and uba_eco4.toml now
+names scan_lockup2. The layout check read 58.98% utilization against 54% at
+the floorplan, since Release 1.4's own floorplan holds the larger netlist. It
+now holds the core to Release 1.0's floorplan, which sized the frozen outline
+(53.98%). views-check failed on the same hold path (-0.3 ps around the func
+and capture models at FF).
+
+The port budgets' input delays are set from the clock arrival at a reference
+register (at_mean_arrival). Sign-off reads the parasitics before the SDC, one
+corner a session, and took u_crossing_fifo.entries[0][164]_reg at FF. The
+flow's ECO rounds read the SDC before the parasitics, with both corners, and
+took u_apb_regs.rx_index[0]_reg, so rx_data[26]'s hold read +12.4 ps there.
+eco/report_entry/hold.tcl repeats sign-off's order on the flow's routed
+database at FF in func alone, and reproduced -0.30 ps. It added delay cells on
+the 12 endpoints within 5 ps and routed their 22 nets again with no marker,
+before the spares (make's eco4 hold step).
+
+On that layout (commit 0e4f3f8), ``signoff run signoff/uba_eco4.toml --record``
+gave SIGNOFF PASS uba_eco4 with 29 checks passed, setup +28.5 ps and hold
++4.5 ps (func and capture at FF), and wrote uba_eco4's rows of
+runs/signoff.csv (runs/f2_signoff_excerpt.txt). The lock check was not
+applicable, since the clone had no lock beside it. The spares came to 646 in
+58 groups with 74 tie cells.
+
+The own scripts on build/eco4 (Release 1.4's settings of make signoff) passed
+but spare-check:
+
+::
+
+    clock budget: passed (insertion 350.0 ps, skew 80.0 ps)     sys_clk 342.7 ps, skew 71.5 ps
+    floorplan check: passed
+    scan-shift: 8 of 8 chains intact, 9552 flops, 1396 tck cycles
+    slvt-share: 1646 of 67229 standard cells SLVT, 2.45% (limit 28%)
+    four-state: PASS
+    controller-sim-final: PASS (SS FF)
+    views-check: PASS                                           hold +4.5 ps, func FF, rx_data[54]
+    groups r 140 spares in 7 groups, c 144 spares in 9 groups, b 362 spares in 42 groups
+    nand2      81     20.0    23.41   15.17    200  u_report_queue.wait_word\[19\]\[31\]_reg (SDFHx1_ASAP7_75t_R at 34.97 81.94)
+    error 599 cell and kind pairs over the limit
+    spare-check: FAIL
+
+eco/spare_cells/groups.py found 7 register and 9 control sites on f2's cell
+map, where 1.1's gave 11 and 12, and the groups nearest the buffer's area lie
+over 20 um from 599 cell and kind pairs there (NAND2, AOI, mux and buffer).
+That miss stands in signoff/pending. More groups over that area, placed for
+Release 1.4 alone, were not tried.
+
 SRAM derate
 -----------
 

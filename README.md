@@ -9,43 +9,48 @@ bursts, and hands word-aligned payload to the FEC decoder. It is one flat block
 in ASAP7 with eight SRAM macros, four clocks and three modes (func, shift,
 capture), with full scan and clock gating.
 
-![Release 1.2, run b22, with the spare cells marked](runs/b22_final_spares.png)
+![Release 1.4 layout of run f2, with the spare cells marked](runs/f2_final_spares.png)
 
-The picture is Release 1.2's final layout from its release run b22 (`make
-signoff` from an empty build folder at commit f85335f), with the 58 groups of
-spare cells drawn large: APB groups in magenta, queue-counter and
-grant-tracker groups in orange, base groups in green. The correlator fills
-the west end, the macros sit in facing pairs along the north edge, and the
-pins are on the south and west edges. Release 1.1's layout with the
-QUEUE_LEVEL ECO's cells is runs/b17_final_eco.png, and Release 1.0's layout
-and clock tree are runs/b16_final.png and runs/b16_final_clock.png.
+The picture is Release 1.4's final layout from run f2 (commit 0e4f3f8, in
+b25's clone), with the 58 groups of spare cells drawn large: APB groups in
+magenta, queue-counter and grant-tracker groups in orange, base groups in
+green. The correlator's registers and the report queue's new buffer fill the
+north-west, the macros sit in facing pairs along the north edge, and the pins
+are on the south and west edges. Release 1.2's spare map is
+runs/b22_final_spares.png, Release 1.1's layout with the QUEUE_LEVEL ECO's
+cells is runs/b17_final_eco.png, and Release 1.0's layout and clock tree are
+runs/b16_final.png and runs/b16_final_clock.png.
 
 ## Status
 
-The report queue loses reports at its entry while it has room, in Releases 1.0
-to 1.3 alike: a source whose holding register is still full drops its next
-report, and two drops in one cycle count once. The repair for Release 1.4 is
-written as patches in eco/report_entry on 1.3's sources and passes the function
-checks of signoff/uba_eco4.toml (lock, design, bench, coverage, mutants,
-faults, in CI as ci-eco4). Its bench run test=entry fails on 1.3's RTL (188
-mismatches, 41 unsolicited reports lost with the queue empty). The repair
-holds the backlog in 64 entries of flops, and Release 1.4 is not laid out. At
-44e1696 the synthesized netlist has 66,509 cells and 12,863.7 um2 (trial q7)
-against 1.3's 59,894 cells and 11,316.9 um2, too much to splice into 1.3's
-placement as the earlier ECOs were made, so `make eco4-flow` lays the whole
-block out again with Release 1.0's flow in the same floorplan. Its first full
-run, f1, read -358.7 ps on its global routes and was stopped before detailed
-routing. The RTL changes from 26e731d to 44e1696 cut the logic depth of the
-paths that the trials found (the drop count, the entries' write decode, the
-64-to-1 read, the room sum). Trial q7 at 44e1696 meets setup on the stages' own estimates
-(+30.8 ps placed and +0.2 ps after the tree; Release 1.0: +15.4 and +0.1 ps), but its global
-routes, timed in a session of its own, miss by 891.0 ps, all worst paths in
-the buffer, whose arrival data and flags reach all 64 entries (a gate there
-drives 49.8 fF into a flop 23 um away, so the router took that net far
-around); Release 1.0 lost 77 ps in the same step. A
-placement at a higher density (trial q6d) did not help. make signoff
-does not build Release 1.4, and uba_eco4 is not signed off
-(runs/report_entry.rst).
+The report queue lost reports at its entry while it had room, in Releases 1.0
+to 1.3 alike: a source whose holding register was still full dropped its next
+report, and two drops in one cycle counted once. Release 1.4 repairs it with
+the patches in eco/report_entry on 1.3's sources. Absent, drift and
+unsolicited reports wait in arrival order in a buffer of 66 entries of flops,
+in three banks, and every report counts against the queue's 64 from the cycle
+in which it arrives. The bench run test=entry fails on 1.3's RTL (188
+mismatches, 41 unsolicited reports lost with the queue empty) and passes on
+1.4's. The repair adds about 2,970 flops, too many for the spare cells or for
+a splice into 1.3's placement, so `make eco4-flow` lays the whole block out
+again with Release 1.0's flow in the same floorplan, and Release 1.2's spare
+cells are added to the result. Earlier forms of the buffer, which fed every
+entry from every arrival register, missed setup on their global routes by up
+to 891 ps (trials q1 to q7). Run f2 laid out the banked form in b25's clone,
+whose build folder held Releases 1.0 to 1.3 from b25, and closed at +28.6 ps
+of setup with no router marker (commit ca81a68). Sign-off then read -0.3 ps of
+hold at FF on one input port, which the flow's rounds had read at +12.4 ps,
+and a hold stage that times the ports as sign-off does fixed it (0e4f3f8). On
+that layout `signoff run signoff/uba_eco4.toml --record` gave SIGNOFF PASS
+uba_eco4 (29 passed; lock not applicable in the clone, record written) with
++28.5 ps of setup and +4.5 ps of hold (runs/f2_signoff_excerpt.txt). Every
+own script passed on that layout but spare-check. The spare ECO of Release
+1.2, run on this layout, placed 646 spares where the specification gives 714,
+and 599 cell and kind pairs in the buffer's area lie over 20 um from a spare
+of the kind (worst 23.41 um), which stands in signoff/pending.
+make signoff builds and signs off Release 1.4 (since ca81a68, with the hold
+stage since 0e4f3f8), but no run of it from a clean checkout has been made, so
+Release 1.4 is not released (runs/report_entry.rst).
 
 The SRAMs' cell delays are read at 0.85 and 1.15 in the sign-off SDC since
 3d21ac0 (constraints/uba_clocks.sdc), 5% and the further 10% that the
@@ -112,50 +117,58 @@ it.
 
 ## Targets and results
 
-Figures of Release 1.2 from its release run b22 (commit f85335f), sign-off
-uba_eco2 and the own scripts on build/eco2, unless a run is named. b24
-(commit 3d21ac0, the SRAMs at 0.85 and 1.15) gave the same slack, power and IR
-figures on the same layout. Release
-1.1's figures, from b17, are in runs/release_1_1.rst, and Release 1.0's,
-from b16, in runs/release_1_0.rst.
+Figures of Release 1.4 from run f2: the layout of commit 0e4f3f8 in b25's
+clone, `signoff run signoff/uba_eco4.toml --record` and the own scripts on
+build/eco4, unless a run is named. Release 1.2's figures, from b22, are in
+runs/release_1_2.rst, Release 1.1's, from b17, in runs/release_1_1.rst, and
+Release 1.0's, from b16, in runs/release_1_0.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b22 |
-| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b22 |
+| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, f2 |
+| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, f2 |
 | state read to write-back | at most 8 sys_clk cycles | 4 cycles, bound held by an RTL assertion | bench, 1ca344a |
-| QUEUE_LEVEL | both levels as the interface states | bench run test=queue_level passes; the planted fault in its new logic fails it | signoff bench and faults, b22 |
-| spare cells | the specification's mix and count (section Spare cells) | 714 spares in 58 groups (inverter 126, NAND2 92, NOR2 150, AOI 69, OAI 58, XOR 58, 2:1 mux 58, buffer 58, D flop 45) and 81 tie cells | make spare-check, b22 |
-| distance to the nearest spare of each kind | gates 20 um, flops 30 um | gates worst 18.55 um (buffer), 95th percentile at most 15.34 um; flops worst 25.70 um, 95th percentile 18.39 um | make spare-check, b22 |
-| spare ECO: cells added, moved, removed, resized | own targets: at most 795, 0, 0, 0 | 795, 0, 0, 0 | signoff frozen, b22 |
-| spare ECO: nets routed again | own target: at most 200 | 161 (81 tie nets, 80 old nets moved aside) | signoff frozen, b22 |
-| spare ECO: ports, pins, pin order, outline, clock tree, placement, logic | unchanged from 1.1's final database, spares and ties excepted | 0 changes each | signoff frozen, b22 |
-| spare ECO: worst setup and hold per mode and corner | a change above 1 ps explained | largest change -0.99 ps (shift setup, TT) and -0.98 ps (shift hold, TT) | signoff uba_eco1 and uba_eco2, b22 |
-| spare ECO: leakage | a rise above the spares' own explained | +1.307 uW at SS, against 1.339 uW of the spare and tie cells' own | signoff power, scripts/spare_leakage.tcl, b22 |
-| QUEUE_LEVEL ECO: cells added, moved, removed; nets routed again | own targets: at most 200, 0, 0; at most 500 | 52, 0, 0; 105 | signoff frozen of uba_eco1, b22 |
-| equivalence with 1.1's patched netlist and RTL | every register proved | 6,599 of 6,599 registers and 175 of 175 outputs (netlist); 6,637 of 6,637 registers (RTL) | signoff equiv and rtl, b22 |
-| utilization at the floorplan | 54% | 53.98% | r08, 1ca344a |
-| cells, final layout | | 61,628 placed standard cells, 8,601.0 um2, 60.5% of the core with the macros | b22 |
-| SLVT share | at most 28% of cells | 1.02% (627 of 61,628 cells, the clock cells) | b22, make slvt-share |
-| clock insertion per fast domain, SS | 350 ps | func 280.4 and 288.5 ps, shift 302.5 and 298.4 ps (sys_clk, rx_clk) | b22, make clock-budget |
-| clock skew per fast domain, SS | 80 ps | sys_clk 44.7 ps, rx_clk 39.4 ps | b22, make clock-budget |
-| SRAM cell delays at sign-off | 5% and a further 10% each way (specification, section Memories) | 0.85 and 1.15 in the SDC; SIGNOFF PASS on all four levels; clock-to-output paths from SRAM +346.7 ps setup at SS, +152.1 ps hold | b24, make sram-slack on build/eco3 |
-| reports at the report queue's entry | dropped only when the queue holds 64 (interface note, section Reports) | missed by Releases 1.0 to 1.3 (test=entry: 41 lost with the queue empty); the repair passes the bench and is not laid out | signoff uba_eco4 --only lock,design,bench,coverage,mutants,faults, 44e1696 |
-| setup in every mode at SS | 0 ps | +36.2 ps (func, capture), +400.3 ps (shift) | b22 |
-| hold in every mode at FF and SS | 0 ps | +8.2 ps (worst: shift, SS and FF) | b22 |
-| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 284.7 ps, worst capacitance 17.3 fF | b22 |
-| static IR drop per rail | 2% | 1.25% (7.9 mV) | b22 |
-| power on the workload | | 72.0 mW, of which 58.5 mW in the SRAMs (estimate) | b22 |
-| router markers, DRC, LVS | none | 0, 0, pass | b22 |
-| signal routing layers | M1 to M7 | M1 to M7 | b22, make layout-check |
-| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 6,584 flops; the 45 spare flops on no chain | b22, make scan-shift and layout-check |
-| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | b22, make controller-sim-final |
-| hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | worst setup +44.6 ps (func and capture, SS), worst hold +0.4 ps (shift, FF, apb_rdata[23]) | b22, make views-check |
-| hand-off models against the netlist with its SPEF | no port kind reads better around the model by more than 1 ps, in any mode and corner | none | b22, make views-check |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the extra runs; the design's own bench alone 86.7% and 90.0% (Known weaknesses) | signoff mutants, b22 |
-| coverage | 90% lines and branches | 99.74% lines, 99.31% branches | signoff coverage, b22 |
+| reports at the report queue's entry | dropped only when the queue holds 64, each drop counted once (interface note, section Reports) | test=entry and test=entry_full pass (1.3's RTL: 41 lost with the queue empty); the planted fault in the buffer fails the bench | signoff bench and faults, f2 |
+| QUEUE_LEVEL and EVENT_STATUS | as the interface states | bench runs test=queue_level and test=event_status pass | signoff bench, f2 |
+| SRAM cell delays at sign-off | 5% and a further 10% each way (specification, section Memories) | 0.85 and 1.15 in the SDC; SIGNOFF PASS uba_eco4, and uba to uba_eco3 in b25 | f2, b25 |
+| frozen floorplan | ports, pins, pin order and outline of Release 1.3 | 0 changes each | signoff frozen, f2 |
+| own targets of Release 1.4 | utilization at most 70%, registers at most 9,700 | 68.68%, 9,566 | signoff goals, f2 |
+| equivalence with the synthesized netlist | every register proved | 9,567 of 9,567 registers, 175 of 175 outputs, 880 of 880 macro inputs | signoff equiv, f2 |
+| utilization at the floorplan | 54% at RTL freeze | 53.98% (Release 1.0, r08); Release 1.4's netlist 58.98% in the same core | r08, f2 |
+| cells, final layout |  | 59,274 synthesized cells; 67,229 placed standard cells, 10,290.5 um2, 68.68% of the core with the macros | f2 |
+| SLVT share | at most 28% of cells | 2.45% (1,646 of 67,229 cells) | make slvt-share, f2 |
+| clock insertion per fast domain, SS | 350 ps | func 342.7 and 293.4 ps, shift 339.8 and 295.1 ps (sys_clk, rx_clk) | make clock-budget, f2 |
+| clock skew per fast domain, SS | 80 ps | sys_clk 71.5 ps, rx_clk 44.7 ps | make clock-budget, f2 |
+| setup in every mode at SS | 0 ps | +28.5 ps (func, capture), +377.2 ps (shift) | f2 |
+| hold in every mode at FF and SS | 0 ps | +4.5 ps (worst: func and capture, FF) | f2 |
+| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 286.7 ps, worst capacitance 16.0 fF | f2 |
+| static IR drop per rail | 2% | 1.25% (7.9 mV) | f2 |
+| power on the workload |  | 76.6 mW, of which 58.5 mW in the SRAMs (estimate) | f2 |
+| router markers, DRC, LVS | none | 0, 0, pass | f2 |
+| signal routing layers | M1 to M7 | M1 to M7 | make layout-check, f2 |
+| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 9,552 flops; the 42 spare flops on no chain | make scan-shift and layout-check, f2 |
+| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | make controller-sim-final, f2 |
+| hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | worst setup +20.9 ps (func and capture, SS, grant_tready), worst hold +4.5 ps (func, FF, rx_data[54]); no port check reads better around a model | make views-check, f2 |
+| spare cells | the specification's mix and count (section Spare cells) | missed: 646 spares in 58 groups (register 7, control 9, base 42) and 74 tie cells, against the specification's 714 spares in 11, 12 and 35 groups (signoff/pending) | make spare-check, f2 |
+| distance to the nearest spare of each kind | gates 20 um, flops 30 um | missed: gates worst 23.41 um (NAND2), 599 cell and kind pairs over 20 um, all in the buffer's area; flops worst 26.08 um (signoff/pending) | make spare-check, f2 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the extra runs; the design's own bench alone 86.7% and 90.0% (Known weaknesses) | signoff mutants, f2 |
+| coverage | 90% lines and branches | 99.53% lines, 98.50% branches | signoff coverage, f2 |
 
 ## Closed and open
+
+Closed in Release 1.4, with the run that shows it:
+
+- Reports at the report queue's entry (interface note, section Reports). Every
+  report counts against the queue's 64 from the cycle in which it arrives,
+  absent, drift and unsolicited reports wait in a buffer of 66 entries, and
+  each dropped report advances REPORT_DROP_COUNT by one. The bench runs
+  test=entry (a drain behind 2, 3 and 63 grants and two rx_clk restarts) and
+  test=entry_full (the same drain into a queue held full) fail on 1.3's RTL
+  and pass on 1.4's. The change was reviewed like the plan (design review,
+  section Report-entry change). The record is runs/report_entry.rst.
+- The SRAMs' cell delays at 0.85 and 1.15 in the sign-off SDC, since 3d21ac0
+  (specification, section Memories), signed off on Releases 1.0 to 1.3 by b24
+  and b25 and on Release 1.4 by f2.
 
 Closed in Release 1.2, with the run that shows it:
 
@@ -241,15 +254,16 @@ Closed in Release 1.0:
 
 Open for Release 1.4:
 
-- The report-entry repair's layout. q7's global routes miss setup by 891.0
-  ps in the buffer (runs/report_entry.rst, trial q7), where nets between
-  cells 23 um apart are routed far around; the congestion map of its area is
-  to be read before any full run. Then `make eco4-all` through detailed
-  routing, the own targets ([[goal]]) of signoff/uba_eco4.toml, make signoff
-  through uba_eco4 with its views, and the README's release text.
-- Release 1.3's release run with `--release`, which waits on this, and the
-  integration notes, design review table and targets table, which still
-  speak of Release 1.2 apart from the timing models and the derate.
+- The spare cells of Release 1.4 (spare-check, signoff/pending).
+  eco/spare_cells derives its group sites from the cell map of the layout it
+  starts from, and on f2's it found 7 register and 9 control sites where 1.1's
+  gave 11 and 12, and none close enough to the buffer's cells in the
+  north-west. More groups over that area, placed for Release 1.4 alone, are
+  the next step, with the specification's group table brought to what is
+  placed.
+- Release 1.3's release run with `--release`, and Release 1.4's, each a
+  `make signoff` from a clean checkout, and the integration notes, which
+  still speak of Release 1.2 apart from the timing models and the derate.
 
 Open:
 
@@ -282,6 +296,32 @@ Seen in runs and in review of the bench:
 - The design's bench may hold twelve runs, so test=reset_apb moved to
   uba_eco4.toml's extra runs to make room for test=entry. Extra runs do not
   count at a release.
+- In Release 1.4 offset and truncated-burst reports keep a holding register
+  each, ahead of the buffer. Epoch entries at nearly every word while grants
+  are queued make an offset report a word, and with truncated bursts every few
+  words the time stamp, offset and truncated-burst sources then offer more
+  than one report a cycle, so a truncated-burst report can be lost with the
+  queue nearly empty (design review, finding E6). The interface note advises
+  against epochs while grants are queued (section Grants). No run covers it.
+- From Release 1.4 EVENT_STATUS and REPORT_DROP_COUNT follow a drop one
+  sys_clk cycle later, as the interface note states (section Event status).
+  No bench run places a drop in the cycle before a clearing write, so that
+  case is stated but not checked (design review, finding E5).
+- Release 1.4's margins are narrower than 1.0's: sys_clk insertion 342.7 ps
+  against 350 ps and skew 71.5 ps against 80 ps (1.0: 279.8 and 44.7 ps),
+  since the buffer's 2,772 flops and their clock gates join the sys_clk tree,
+  and hold +4.5 ps at FF, the hold stage's margin of 5 ps (f2).
+- Release 1.4's hold stage times func at FF alone. Capture has the same port
+  budgets and read the same figure at sign-off, and shift was not repaired
+  by it (+10.0 ps at FF in f2).
+- Release 1.4's layout check holds the core to Release 1.0's floorplan
+  checkpoint, since the 54% target belongs to the floorplan that sized the
+  frozen outline. Release 1.4's own floorplan is 58.98% utilized, which
+  uba_eco4's own target (at most 70% of the core placed) bounds.
+- eco/report_entry/scan_stitch.tcl wraps buffer_ports for Release 1.4's scan
+  stage, so that Release 1.0's scan script runs unchanged.
+- With the RTL of 1.4 the mutant draw changed: the design's own bench catches
+  86.7% and 90.0%, and the extra runs catch the rest (30 of 30, 20 of 20).
 
 - The extra runs catch every mutant that the design's own bench leaves
   (signoff mutants: 30 of 30 and 20 of 20 with the apb_pulse check below).
@@ -388,6 +428,10 @@ Seen in runs and in review of the bench:
 
 ## Release
 
+Release 1.4 is not released: it has been laid out and signed off in run f2
+(uba_eco4 only, in b25's clone), but no `make signoff` from a clean checkout,
+and no run with `--release`, has been made with it, and spare-check misses.
+
 Release 1.2 is commit f85335f. Its release run is b22 (above), and the
 figures of this README are that run's. The commits after it add the run's
 records and change no input of the build. Chip integration takes the views
@@ -462,7 +506,7 @@ Flow stages, each with its checkpoint under build/uba:
     make controller-sim-final                      # clock controllers on the routed netlist with SDF at SS and FF
     make layout-check                              # outline, pins, chains and routing layers of the final layout
     make spare-check                               # spares of each kind near every placed cell of a layout with spares (from 1.2)
-    make signoff                                   # Release 1.0 and the three ECOs, each with its sign-off and own scripts
+    make signoff                                   # Release 1.0, the three ECOs and Release 1.4, each with its sign-off and own scripts
 
 The ECO's steps, each under build/eco1:
 
@@ -485,17 +529,21 @@ Its layout steps, on the spare ECO's final database:
 Its sign-off configuration is signoff/uba_eco3.toml, and its planted fault is
 tests/cases/event_status_fault.patch.
 
-The report-entry repair's steps, under build/eco4, not yet part of make signoff:
+The report-entry repair's steps, under build/eco4:
 
     make eco4-source eco4-cases                    # 1.3's patched sources with eco/report_entry, and its case files
     make eco4-flow                                 # the patched RTL through Release 1.0's flow in build/eco4/flow, same floorplan
-    make eco4-all signoff-eco4                     # 1.2's spares on that layout, finish, views, pictures; sign-off and own scripts
+    make eco4-layout                               # eco4-flow, hold at FF as sign-off times it, 1.2's spares, finish, views, pictures
+    make signoff-eco4                              # sign-off and own scripts, after Release 1.3's layout (eco3-all)
 
 Its sign-off configuration is signoff/uba_eco4.toml, whose frozen table holds
 ports, pins, pin order and outline to Release 1.3's final database, and its
 planted fault is tests/cases/report_entry_fault.patch. The requirements ask
 for an ECO as a script on the frozen database; this repair adds too many
-cells for that, which is why it is laid out again.
+cells for that, which is why it is laid out again. Its scan stage runs through
+eco/report_entry/scan_stitch.tcl, which buffers an input port that the place
+stage's repair left driving buffers alone (scan_en in this netlist) and then
+runs Release 1.0's scan script.
 
 The spare ECO's steps, each under build/eco2, on the QUEUE_LEVEL ECO's final database:
 
