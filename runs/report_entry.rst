@@ -564,7 +564,10 @@ took u_apb_regs.rx_index[0]_reg, so rx_data[26]'s hold read +12.4 ps there.
 eco/report_entry/hold.tcl repeats sign-off's order on the flow's routed
 database at FF in func alone, and reproduced -0.30 ps. It added delay cells on
 the 12 endpoints within 5 ps and routed their 22 nets again with no marker,
-before the spares (make's eco4 hold step).
+before the spares (make's eco4 hold step). In f2 that step's database came
+from this session, run by hand with the committed script on the same inputs
+and thread count and put where make expects it, so make ran the spares,
+finish and views after it without running the step itself.
 
 On that layout (commit 0e4f3f8), ``signoff run signoff/uba_eco4.toml --record``
 gave SIGNOFF PASS uba_eco4 with 29 checks passed, setup +28.5 ps and hold
