@@ -115,9 +115,9 @@ Second review
 Report-entry change
 -------------------
 
-The change to the report queue's entry for Release 1.4 (a buffer of 66
-entries in three banks for absent, drift and unsolicited reports, and an
-occupancy register that counts every report against the queue's 64) was
+The change to the report queue's entry for Release 1.4 (a buffer of 65
+entries in five banks for every report but the time stamps, and an occupancy
+register that counts every report against the queue's 64) was
 reviewed in the same way, against the requirements, the specification, the
 interface note and a short description of the change. Three findings came from
 that description's wording and not from the design, and are kept with the
@@ -148,9 +148,9 @@ reason.
      - The interface note (section Where requests meet) states that as many enter as there is room for, which of them is free, and each of the rest is dropped and counted.
      - test=entry_full, which takes each type's reports as a prefix of the model's and checks the drop count.
    * - E4
-     - An unsolicited report with offset k = 37 leaves the 42-bit entry with k = 0 if only kind, ONU and the low 32 bits are kept.
+     - An unsolicited report with offset k = 37 leaves the entry with k = 0 if only type, ONU and the low 32 bits are kept.
      - medium
-     - None in the design. An unsolicited report keeps k in the entry's ONU bits. The description left it out.
+     - None in the design. An unsolicited report keeps k in the entry's bits 43:32. The description left it out.
      - test=entry and the workload run, which compare every unsolicited report with the model.
    * - E5
      - A drop in the cycle before a clearing write to EVENT_STATUS leaves the bit set, where the interface note read it as cleared, since drops are now counted a cycle later.
@@ -159,11 +159,11 @@ reason.
      - No directed case. The sweep of test=event_status puts drops within a few cycles of an access and checks the bit against the count read with it, not against the cycle of the drop.
    * - E6
      - An epoch entry at nearly every word while grants are queued makes an offset report a word, and with truncated bursts every few words the time stamp, offset and truncated-burst sources offer more than one report a cycle, so the truncated-burst holding register overflows with the queue nearly empty.
-     - low
-     - None in Release 1.4. It needs epoch entries at nearly every word with grants queued, which the interface note advises against (section Grants). Listed in the README's known weaknesses.
-     - No run.
+     - medium
+     - Offset and truncated-burst reports wait in the buffer with the other sources' reports, so each counts against the 64 from the cycle in which it is made and none is lost while the queue has room.
+     - test=entry. Its epoch trains send an epoch entry in every sys_clk cycle with the time base's own value, across three truncated bursts and across eight bursts without payload 2 words apart, each at three word positions, and check every truncated-burst and offset report and REPORT_DROP_COUNT.
    * - E7
-     - The specification's sizes did not include the buffer, about 2,770 flops, or the utilization that it brings to the frozen core.
+     - The specification's sizes did not include the buffer, about 3,580 flops, or the utilization that it brings to the frozen core.
      - medium
      - The specification (section Sizes and margins) gives Release 1.4's synthesized size and its utilization at the floorplan.
      - The sign-off size and placement checks of uba_eco4, and its own target of at most 70% utilization.

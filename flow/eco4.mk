@@ -29,7 +29,7 @@ eco4-cases: $(ECO4_SOURCE)/design.json
 	python3 flow/eco_cases.py $(ECO4_SOURCE) eco/report_entry/cases.patch $(ECO3_SOURCE)
 
 # LAYOUT OF THE PATCHED RTL
-# The repair adds about 2,970 flops to the synthesized netlist and replaces the report queue's
+# The repair adds about 3,780 flops to the synthesized netlist and replaces the report queue's
 # entry logic, of which a flat netlist keeps no boundary, so 1.3's placement can't be kept. Release 1.0's
 # flow lays the patched RTL out again from synthesis, in build/eco4/flow, with the floorplan
 # that its scripts make for every release: the frozen outline, pins, pin order, macros and

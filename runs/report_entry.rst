@@ -599,6 +599,56 @@ over 20 um from 599 cell and kind pairs there (NAND2, AOI, mux and buffer).
 That miss stands in signoff/pending. More groups over that area, placed for
 Release 1.4 alone, were not tried.
 
+Offset and truncated-burst reports
+----------------------------------
+
+In f2's RTL the offset and truncated-burst sources kept a one-entry holding
+register ahead of the entry, on the premise that each comes at most once a
+burst. An epoch entry in every sys_clk cycle takes O again at every word, so an
+offset report comes in three cycles of every four, time stamps take the entry
+first, and ``overflow = held[2:1] & ~taken[2:1] & accepted[2:1]`` dropped the
+next report of either source with the queue nearly empty.
+
+Every report but the time stamps now waits in the buffer, which grows to 65
+entries of 55 bits in five banks of 13. An entry keeps the type's low three
+bits, bits 59:52 or, for an offset report, 47:44 in the same place, bits 43:32
+and the low 32 bits. The holding registers, their overflow and its drop count
+are gone.
+
+test=entry gained two epoch trains: an epoch entry in every cycle, with the
+value that T has when it is loaded, across three truncated bursts after eleven
+that fill the payload buffer, and across eight bursts without payload 2 words
+apart, each train at three word positions. The bench tracks T from the epoch
+before, so the design is not probed. The design's bench holds twelve runs, so
+the trains run inside test=entry rather than as runs of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test=entry
+     - f2's RTL
+     - mended RTL
+   * - truncated-burst reports
+     - 3 of 9
+     - 9 of 9
+   * - offset reports
+     - 228 of 234
+     - 234 of 234
+   * - REPORT_DROP_COUNT after the trains
+     - 12
+     - 0
+   * - verdict
+     - BENCH FAIL, 6 mismatches
+     - BENCH PASS
+
+The function checks on the mended sources (signoff run --only
+lock,design,bench,coverage,mutants,faults) passed: bench 18 of 18, coverage
+99.5% of lines and 99.1% of branches by the design's own bench, mutants 90.0%
+and 90.0% by the design's own bench and every mutant with the extra runs, and
+the planted fault (only the first report of a cycle is written) fails the
+bench. Synthesis gives 63,130 cells and 10,380 flops, against f2's 59,282 and
+9,566, and 61.29% utilization at the floorplan against 58.98%.
+
 SRAM derate
 -----------
 

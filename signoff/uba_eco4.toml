@@ -155,7 +155,7 @@ odb = "build/eco4/6_final.odb"
 gds = "build/eco4/6_final.gds"
 
 # FROZEN
-# The repair adds about 2,970 flops to the synthesized netlist and replaces the report queue's
+# The repair adds about 3,780 flops to the synthesized netlist and replaces the report queue's
 # entry logic, which a flat netlist can't place among release 1.3's cells, so the block is
 # placed, scanned, clocked and routed again.
 # What chip integration has built around stays as release 1.3 has it.
@@ -166,12 +166,12 @@ reason = "release 1.0's flow lays the patched RTL out again inside release 1.3's
 
 # ECO TARGETS
 # The fix must fit release 1.3's core within the utilization that placement repair keeps
-# to, and costs the buffer's 66 entries of 42 bits, their pointers and the head register,
-# about 2,970 flops on release 1.3's 6,599
+# to, and costs the buffer's 65 entries of 55 bits, their pointers and the head register,
+# about 3,780 flops on release 1.3's 6,599
 [[goal]]
 figure = "utilisation_pct"
 max = 70
 
 [[goal]]
 figure = "registers"
-max = 9700
+max = 10500

@@ -52,7 +52,7 @@
  Resets
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -237,9 +237,15 @@
+@@ -237,9 +237,16 @@
  Reports and configuration
  ~~~~~~~~~~~~~~~~~~~~~~~~~
  
@@ -60,18 +60,19 @@
 -the report queue one per cycle. When the queue is empty a report goes straight
 -to the output register.
 +The report queue takes one report per cycle, time stamps first, so a time
-+stamp never waits. Offset and truncated-burst reports come at most once a
-+burst and have a one-entry holding register each. Absent, drift and unsolicited
-+reports come up to three in a cycle, and two a word in a drain of grants with
-+hits, so they wait in arrival order in a buffer of 66 entries in flops, three
-+banks of 22 that take at most one report each a cycle. Every report counts
-+against the queue's 64 from the cycle in which it arrives, so the buffer can't
-+overflow and a report is dropped only when the queue holds 64.
++stamp never waits. Every other report waits in arrival order in a buffer of 65
++entries in flops, five banks of 13 that take at most one report each a cycle.
++Up to five reports can come in one cycle. Absent and unsolicited reports come
++two a word in a drain of grants with hits, and with an epoch entry in every
++cycle an offset report comes at every word, so any source can fall behind the
++entry for many cycles. Every report counts against the queue's 64 from the
++cycle in which it arrives, so the buffer can't overflow and a report is
++dropped only when the queue holds 64.
 +When the queue is empty a report goes straight to the output register.
  
  APB writes reach the rx and sys domains through a request and acknowledge
  handshake with held data. Each register lives in the domain that uses it.
-@@ -257,6 +263,11 @@
+@@ -257,6 +264,11 @@
  never hides a drop. The flag is added by a metal-only ECO from the spare cells
  of Release 1.2, as in case 2 of section Spare cells.
  
@@ -83,13 +84,13 @@
  Memories
  --------
  
-@@ -650,6 +661,11 @@
+@@ -650,6 +662,11 @@
  3,839 um2 of macros. The outline is frozen with the RTL, and the figures are
  then recorded here.
  
-+From Release 1.4 the report queue's buffer of 66 entries of 42 bits, with its
-+pointers and head register, adds about 2,970 flops. Its synthesized netlist has
-+59,282 cells and 8,283 um2 of cells, so the frozen core is 58.98% utilized at
++From Release 1.4 the report queue's buffer of 65 entries of 55 bits, with its
++pointers and head register, adds about 3,780 flops. Its synthesized netlist has
++63,130 cells and 8,761 um2 of cells, so the frozen core is 61.29% utilized at
 +the floorplan.
 +
  Repair before detailed routing works on estimates, so we set its margins from

@@ -1,14 +1,15 @@
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -76,6 +76,7 @@
+@@ -76,6 +76,8 @@
  RELEASE_LEVEL = 24
  DROP_CHECK = 25
  DROP_SWEEP = 26
 +WAIT_WORD = 27
++EPOCH_TRAIN = 28
  
  # READ AND WRITE MODES
  ERROR = 1
-@@ -85,6 +86,7 @@
+@@ -85,6 +87,7 @@
  UNCHECKED = 16
  RETRY = 32
  EITHER = 64
@@ -16,7 +17,7 @@
  
  # READY MODES
  HIGH = 0
-@@ -240,14 +242,14 @@
+@@ -240,14 +243,14 @@
      def read_events(self):
          self.read(EVENT_STATUS, self.model.report_dropped)
  
@@ -38,7 +39,26 @@
  
      def check_state(self, onu):
          self.action(STATE_CHECK, onu, 0, self.model.state_word(onu))
-@@ -1617,9 +1619,167 @@
+@@ -297,6 +300,18 @@
+         else:
+             model.offset_report(m.OFFSET_STEP, step)
+ 
++    # Epoch entries in consecutive sys_clk cycles from the word at position, each with the value
++    # that T reaches at its load, which the bench works out from the epoch before. O is taken
++    # again at each word read after a load and stays as it was. Of 4k + 1 loads, 4k hold 3k words,
++    # and the last either has a word or leaves its retake to the next one, so exactly 3k + 1
++    # offset reports are made at any phase of the words.
++    def epoch_train(self, position, words):
++        count = 4 * ((words + 2) // 3) + 1
++        self.action(EPOCH_TRAIN, count, position)
++        for _ in range(3 * (count // 4) + 1):
++            self.model.offset_report(m.ZERO_OFFSET)
++        self.clock = max(self.clock, position + words + 20)
++
+     def calibrate(self):
+         model = self.model
+         model.run(max(model.position, self.clock))
+@@ -1617,9 +1632,257 @@
      return scenario
  
  
@@ -165,6 +185,9 @@
 +        scenario.counters(DEFERRED)
 +        scenario.calibrate()
 +    assert model.report_drop == 0
++
++    entry_truncated(scenario)
++    entry_offsets(scenario)
 +    return scenario
 +
 +
@@ -198,6 +221,93 @@
 +    scenario.calibrate()
 +    scenario.read(REPORT_DROP_COUNT, model.report_drop, DEFERRED)
 +    return scenario
++
++
++# EPOCH ENTRIES IN EVERY CYCLE
++# With epoch entries in consecutive cycles, each word read gives an offset report, so offset
++# reports come in three cycles of every four. Bursts that give time stamps and truncated-burst
++# reports in that stretch must still get every report into the queue while it has room. Three
++# words take four cycles, so the rounds put the first hit at each word of the three.
++TRAIN_WINDOW = 0
++TRAIN_LEAD = 14         # train words before the first hit that it covers
++TRAIN_TAIL = 11         # and after the last
++TRAIN_SHIFTS = (0, 1, 2)
++
++
++# The epoch is aligned, which in this bench gives the same T - n at every word read, so the
++# train leaves O and the word times as they were
++def train_setup(scenario, epoch):
++    scenario.sys_setup(window=TRAIN_WINDOW, late=ENTRY_LATE, threshold=0x7FFFFFFF, table=False)
++    scenario.epoch(epoch, aligned=True)
++    scenario.calibrate()
++
++
++def train_segment(scenario, epoch, shift):
++    segment = scenario.segment()
++    first = segment.cursor + TRAIN_LEAD
++    return segment, first + (shift - (first - epoch)) % 3
++
++
++def train_across(scenario, segment, hits):
++    scenario.send(segment, blocking=False)
++    scenario.epoch_train(hits[0] - TRAIN_LEAD, hits[-1] - hits[0] + TRAIN_LEAD + TRAIN_TAIL)
++    scenario.wait_segment()
++
++
++# Eleven bursts of one word fill the eight places of the payload buffer and the three words of
++# its output stage while payload_tready is low. Three more in the train write no word, and each
++# gives a truncated-burst report with no payload.
++TRUNCATED_FILL = 11
++TRUNCATED_LATER = 3
++TRUNCATED_GAP = 19      # words from the last burst that fills the buffer to the next
++
++
++def entry_truncated(scenario):
++    epoch = 0x00900000
++    train_setup(scenario, epoch)
++    model = scenario.model
++    truncated = model.truncated
++
++    for number, shift in enumerate(TRAIN_SHIFTS):
++        scenario.ready(1, LOW)
++        segment, first = train_segment(scenario, epoch, shift)
++        starts = [first + 3 * index for index in range(TRUNCATED_FILL)]
++        starts += [starts[-1] + TRUNCATED_GAP + 3 * index for index in range(TRUNCATED_LATER)]
++        onus = [1 + 16 * number + index for index in range(len(starts))]
++        for onu, start in zip(onus, starts):
++            segment.burst(onu, 1, first=start)
++        train_across(scenario, segment, starts[TRUNCATED_FILL:])
++
++        # no word of the last three bursts is written
++        for onu, start in zip(onus[TRUNCATED_FILL:], starts[TRUNCATED_FILL:]):
++            model.beats = [beat for beat in model.beats if beat.onu != onu]
++            model.truncated += 1
++            model.report(m.TRUNCATED, onu, start)
++        scenario.ready(1, HIGH)
++        scenario.drain(300)
++    assert model.truncated - truncated == TRUNCATED_LATER * len(TRAIN_SHIFTS) and model.report_drop == 0
++    scenario.counters(DEFERRED)
++
++
++# Bursts without payload 2 words apart give time stamps 2 or 3 cycles apart in the train
++OFFSET_BURSTS = 8
++
++
++def entry_offsets(scenario):
++    epoch = 0x00A00000
++    train_setup(scenario, epoch)
++    model = scenario.model
++    stamps = report_count(model, m.TIME_STAMP)
++
++    for number, shift in enumerate(TRAIN_SHIFTS):
++        segment, first = train_segment(scenario, epoch, shift)
++        starts = [first + 2 * index for index in range(OFFSET_BURSTS)]
++        for index, start in enumerate(starts):
++            segment.burst(40 + 10 * number + index, 0, first=start)
++        train_across(scenario, segment, starts)
++        scenario.drain(300)
++    assert report_count(model, m.TIME_STAMP) - stamps == OFFSET_BURSTS * len(TRAIN_SHIFTS) and model.report_drop == 0
++    scenario.counters(DEFERRED)
 +
 +
  SCENARIOS = [workload, backpressure, grants, sweep, drift, forwarding,

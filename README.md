@@ -26,12 +26,14 @@ runs/b16_final.png and runs/b16_final_clock.png.
 The report queue lost reports at its entry while it had room, in Releases 1.0
 to 1.3 alike: a source whose holding register was still full dropped its next
 report, and two drops in one cycle counted once. Release 1.4 repairs it with
-the patches in eco/report_entry on 1.3's sources. Absent, drift and
-unsolicited reports wait in arrival order in a buffer of 66 entries of flops,
-in three banks, and every report counts against the queue's 64 from the cycle
-in which it arrives. The bench run test=entry fails on 1.3's RTL (188
-mismatches, 41 unsolicited reports lost with the queue empty) and passes on
-1.4's. The repair adds about 2,970 flops, too many for the spare cells or for
+the patches in eco/report_entry on 1.3's sources. Every report but the time
+stamps waits in arrival order in a buffer of 65 entries of flops, in five
+banks, and every report counts against the queue's 64 from the cycle in which
+it arrives. The bench run test=entry fails on 1.3's RTL (188 mismatches, 41
+unsolicited reports lost with the queue empty) and on f2's RTL, which still
+held offset and truncated-burst reports in a register each (its epoch trains
+lost 6 of 9 truncated-burst and 6 of 234 offset reports), and passes on the
+current sources. The repair adds about 3,780 flops, too many for the spare cells or for
 a splice into 1.3's placement, so `make eco4-flow` lays the whole block out
 again with Release 1.0's flow in the same floorplan, and Release 1.2's spare
 cells are added to the result. Earlier forms of the buffer, which fed every
@@ -48,9 +50,11 @@ own script passed on that layout but spare-check. The spare ECO of Release
 1.2, run on this layout, placed 646 spares where the specification gives 714,
 and 599 cell and kind pairs in the buffer's area lie over 20 um from a spare
 of the kind (worst 23.41 um), which stands in signoff/pending.
-make signoff builds and signs off Release 1.4 (since ca81a68, with the hold
-stage since 0e4f3f8), but no run of it from a clean checkout has been made, so
-Release 1.4 is not released (runs/report_entry.rst).
+f2's layout predates the change for offset and truncated-burst reports, and
+no layout of the current sources has been signed off yet. make signoff builds
+and signs off Release 1.4 (since ca81a68, with the hold stage since 0e4f3f8),
+but no run of it from a clean checkout has been made, so Release 1.4 is not
+released (runs/report_entry.rst).
 
 The SRAMs' cell delays are read at 0.85 and 1.15 in the sign-off SDC since
 3d21ac0 (constraints/uba_clocks.sdc), 5% and the further 10% that the
@@ -296,13 +300,12 @@ Seen in runs and in review of the bench:
 - The design's bench may hold twelve runs, so test=reset_apb moved to
   uba_eco4.toml's extra runs to make room for test=entry. Extra runs do not
   count at a release.
-- In Release 1.4 offset and truncated-burst reports keep a holding register
-  each, ahead of the buffer. Epoch entries at nearly every word while grants
-  are queued make an offset report a word, and with truncated bursts every few
-  words the time stamp, offset and truncated-burst sources then offer more
-  than one report a cycle, so a truncated-burst report can be lost with the
-  queue nearly empty (design review, finding E6). The interface note advises
-  against epochs while grants are queued (section Grants). No run covers it.
+- test=entry's epoch trains run at one rx_clk phase, since the bench starts
+  rx_clk and sys_clk together. The three rounds of each train put the hits at
+  each word position of the four-cycle pattern instead. The trains need the
+  aligned epoch, which keeps T - n equal at every word read, and the nominal
+  clock ratio, and the case script, not the model, holds the payload buffer to
+  eight bursts.
 - From Release 1.4 EVENT_STATUS and REPORT_DROP_COUNT follow a drop one
   sys_clk cycle later, as the interface note states (section Event status).
   No bench run places a drop in the cycle before a clearing write, so that
