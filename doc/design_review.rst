@@ -166,7 +166,7 @@ reason.
      - The specification's sizes did not include the buffer, about 3,580 flops, or the utilization that it brings to the frozen core.
      - medium
      - The specification (section Sizes and margins) gives Release 1.4's synthesized size and its utilization at the floorplan.
-     - The sign-off size and placement checks of uba_eco4, and its own target of at most 70% utilization.
+     - The sign-off size and placement checks of uba_eco4, and its own target of at most 75% utilization.
 
 What has run
 ------------

@@ -62,17 +62,21 @@ $(ECO4_DIR)/6_hold.odb: $(ECO4_DIR)/hold.hash
 	@grep "^hold func FF" $(ECO4_DIR)/hold.log
 
 # SPARE CELLS
+# Release 1.2's groups, then top-up groups for the cells that a dense area leaves out of reach
+# once the legalizer has spread the groups. spare_topup.py measures with spare-check's own code.
 ECO4_START := $(ECO4_DIR)/6_hold.odb
+ECO4_SPARE_SCRIPTS := eco/report_entry/spares.tcl eco/report_entry/spare_topup.py eco/spare_cells/eco.tcl \
+    eco/spare_cells/groups.py scripts/spare_check.py flow/kit.tcl
 
 eco4: $(ECO4_DIR)/6_eco.odb
 
 $(ECO4_DIR)/splice.hash: $(ECO4_START) FORCE
-	@{ sha256sum eco/spare_cells/eco.tcl eco/spare_cells/groups.py flow/kit.tcl $(ECO4_START); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	@{ sha256sum $(ECO4_SPARE_SCRIPTS) $(ECO4_START); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
 	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/splice.hash
-	@echo "eco4 spares: eco/spare_cells/eco.tcl"
-	@env BUILD_DIR=$(ECO4_DIR) ECO_START=$(ECO4_START) ECO_OUT=$@ $(OPENROAD) eco/spare_cells/eco.tcl \
+	@echo "eco4 spares: eco/report_entry/spares.tcl"
+	@env BUILD_DIR=$(ECO4_DIR) ECO_START=$(ECO4_START) ECO_OUT=$@ $(OPENROAD) eco/report_entry/spares.tcl \
 	    > $(ECO4_DIR)/splice.log 2>&1 || { tail -n 30 $(ECO4_DIR)/splice.log; exit 1; }
 	@grep "^eco spare_cells" $(ECO4_DIR)/splice.log
 

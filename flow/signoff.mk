@@ -26,7 +26,7 @@ ECO3_SCRIPT_SETTINGS = BUILD_DIR=$(ECO3_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2
 # Release 1.4 is laid out again from its own synthesis, with its own scan chains, and carries
 # release 1.2's spares. The layout check holds its core to Release 1.0's floorplan, which
 # sized the frozen outline at RTL freeze for 54%. With the repair's flops, Release 1.4's own
-# floorplan is 58.98% utilized.
+# floorplan is 61.29% utilized.
 ECO4_SCRIPTS = $(ECO2_SCRIPTS)
 ECO4_SCRIPT_SETTINGS = BUILD_DIR=$(ECO4_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
     SCAN_REPORT=$(ECO4_FLOW)/scan_chains.rpt SCAN_NETLIST=$(ECO4_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO4_DIR)/6_final.v

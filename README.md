@@ -319,8 +319,8 @@ Seen in runs and in review of the bench:
   by it (+10.0 ps at FF in f2).
 - Release 1.4's layout check holds the core to Release 1.0's floorplan
   checkpoint, since the 54% target belongs to the floorplan that sized the
-  frozen outline. Release 1.4's own floorplan is 58.98% utilized, which
-  uba_eco4's own target (at most 70% of the core placed) bounds.
+  frozen outline. Release 1.4's own floorplan is 61.29% utilized, which
+  uba_eco4's own target (at most 75% of the core placed) bounds.
 - eco/report_entry/scan_stitch.tcl wraps buffer_ports for Release 1.4's scan
   stage, so that Release 1.0's scan script runs unchanged.
 - With the RTL of 1.4 the mutant draw changed: the design's own bench catches
