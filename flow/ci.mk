@@ -2,25 +2,24 @@
 CI_PLACED_ODB ?= $(BUILD_DIR)/4_1_global.odb
 CI_FLOORPLAN_ODB ?= $(BUILD_DIR)/2_floorplan.odb
 CI_LOG_DIR ?= $(BUILD_DIR)/ci_logs
-CI_STEPS = ci-signoff ci-eco1 ci-eco3 ci-eco4 ci-tests ci-flow ci-early ci-floorplan
+CI_STEPS = ci-signoff ci-eco4 ci-tests ci-flow ci-early ci-early-eco4 ci-floorplan
 
 # THREADS
-# The sign-off steps and the flow run together, ci-tests takes ci-eco1's share when it
-# ends, and ci-early and ci-floorplan take the flow's, so no more than 14 threads are asked
-# for on the 15-core build machine.
+# The sign-off steps, the tests, Release 1.4's early run and the flow run together, ci-eco4
+# takes ci-signoff's share when it ends, and ci-early and ci-floorplan take the flow's, so no
+# more than 13 threads are asked for on the 15-core build machine.
 # The flow keeps the default of 8 because a stage's hash holds the thread count: its
 # checkpoints are then those of a release build, and a later make in the same folder
 # does not start again from synthesis.
 CI_THREADS_ci-signoff = 2
-CI_THREADS_ci-eco1 = 2
-CI_THREADS_ci-eco3 = 2
 CI_THREADS_ci-eco4 = 2
 CI_THREADS_ci-tests = 1
 CI_THREADS_ci-flow = 8
 CI_THREADS_ci-early = 8
+CI_THREADS_ci-early-eco4 = 2
 CI_THREADS_ci-floorplan = 1
 
-.PHONY: ci ci-signoff ci-eco1 ci-eco3 ci-eco4 ci-tests ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-eco4 ci-tests ci-early ci-early-eco4 ci-floorplan
 
 # STEPS SIDE BY SIDE
 # A step's log is its target, and the recipe always succeeds so that the other steps go
@@ -50,22 +49,13 @@ $(CI_LOG_DIR)/%.log:
 # passed or not
 $(CI_LOG_DIR)/ci-early.log $(CI_LOG_DIR)/ci-floorplan.log: $(filter $(CI_LOG_DIR)/ci-flow.log,$(CI_STEPS:%=$(CI_LOG_DIR)/%.log))
 
-# ci-tests runs after ci-eco1 in the same way, and ci-eco4 after ci-signoff
-$(CI_LOG_DIR)/ci-tests.log: $(filter $(CI_LOG_DIR)/ci-eco1.log,$(CI_STEPS:%=$(CI_LOG_DIR)/%.log))
+# ci-eco4 runs after ci-signoff in the same way
 $(CI_LOG_DIR)/ci-eco4.log: $(filter $(CI_LOG_DIR)/ci-signoff.log,$(CI_STEPS:%=$(CI_LOG_DIR)/%.log))
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
 
-# The ECO's patched sources, with the planted fault in its new logic
-ci-eco1: eco1-source
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults \
-	    --out $(BUILD_DIR)/signoff_ci_eco1
-
-ci-eco3: eco3-source
-	signoff run signoff/$(DESIGN)_eco3.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults \
-	    --out $(BUILD_DIR)/signoff_ci_eco3
-
+# Release 1.4's patched sources, with the planted fault in its new logic
 ci-eco4: eco4-source
 	signoff run signoff/$(DESIGN)_eco4.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults \
 	    --out $(BUILD_DIR)/signoff_ci_eco4
@@ -77,6 +67,11 @@ ci-tests:
 
 ci-early:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --early $(CI_PLACED_ODB) --out $(BUILD_DIR)/signoff_early
+
+# CI doesn't place Release 1.4, so its early run reads the synthesized netlist
+ci-early-eco4: eco4-synth
+	signoff run signoff/$(DESIGN)_eco4.toml -j $(NUM_THREADS) --early $(ECO4_FLOW)/1_synth.v \
+	    --out $(BUILD_DIR)/signoff_early_eco4
 
 ci-floorplan:
 	PLACED_ODB=$(CI_PLACED_ODB) FLOORPLAN_ODB=$(CI_FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl

@@ -38,7 +38,10 @@ eco4-cases: $(ECO4_SOURCE)/design.json
 ECO4_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO4_SOURCE)/design.json"))["files"]))')
 ECO4_FLOW := $(ECO4_DIR)/flow
 
-.PHONY: eco4-flow eco4 eco4-finish eco4-views eco4-picture eco4-all
+.PHONY: eco4-synth eco4-flow eco4 eco4-finish eco4-views eco4-picture eco4-all
+
+eco4-synth: $(ECO4_SOURCE)/design.json
+	@$(MAKE) --no-print-directory BUILD_DIR=$(ECO4_FLOW) FILES="$(ECO4_FILES)" DESIGN_JSON=$(ECO4_SOURCE)/design.json synth
 
 # The scan stage runs through eco/report_entry/scan_stitch.tcl, which buffers an input port
 # that the place stage's repair left driving buffers alone (scan_en in this netlist)
@@ -114,9 +117,10 @@ $(ECO4_DIR)/6_final_spares.png: $(ECO4_DIR)/6_final.gds flow/picture.tcl flow/pi
 	    >> $(ECO4_DIR)/6_final_spares_picture.log 2>&1 || { tail -n 20 $(ECO4_DIR)/6_final_spares_picture.log; exit 1; }
 	@echo "picture: $@"
 
-# The layout reads only the patched sources, so make signoff builds it beside the releases
-# before it. eco3-all gives the start database that sign-off compares the frozen floorplan with.
+# The layout reads only the patched sources, so make signoff builds it beside Release 1.0.
+# Release 1.0's final database is the one that sign-off compares the frozen floorplan with:
+# Releases 1.1 to 1.3 kept its ports, pins, pin order and outline.
 .PHONY: eco4-layout
 eco4-layout: eco4-flow eco4-finish eco4-views eco4-picture
 
-eco4-all: eco3-all eco4-layout
+eco4-all: finish eco4-layout

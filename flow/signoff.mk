@@ -1,16 +1,16 @@
 # SIGN-OFF
-# Release 1.0 to GDS, its sign-off and own scripts, then the QUEUE_LEVEL ECO on its
-# final database, the spare cells on the ECO's, the EVENT_STATUS ECO on the spares' and
-# the report-entry repair laid out again in the same floorplan, each with its sign-off and
-# the same scripts on its layout. A release's checks run in the background while the next
-# one is built, since each ECO reads only the final database before it. All parts run even
-# when one fails, and the target fails if any did.
+# Release 1.0 to GDS, with its sign-off and own scripts, and the report-entry repair laid
+# out again in the same floorplan, with its sign-off and the same scripts on its layout.
+# Release 1.4 reads only the patched sources and Release 1.0's floorplan and final
+# database, so the metal changes of Releases 1.1 to 1.3 are not built. Both parts run
+# even when one fails, and the target fails if either did.
 SIGNOFF_SCRIPTS = clock-budget layout-check scan-shift slvt-share four-state controller-sim \
     controller-sim-final views-check
 # Scan shift and the four-state bench run on the routed netlist
 SIGNOFF_NETLISTS = SCAN_NETLIST=$(BUILD_DIR)/6_final.v FOUR_STATE_NETLIST=$(BUILD_DIR)/6_final.v
 
-# The ECOs' layouts keep 1.0's floorplan and scan chains
+# The scripts of Releases 1.1 to 1.3, for signoff-eco1 to signoff-eco3. make signoff ran them
+# last at 09d9646.
 ECO1_SCRIPTS = clock-budget layout-check scan-shift slvt-share four-state controller-sim-final views-check
 ECO1_SCRIPT_SETTINGS = BUILD_DIR=$(ECO1_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
     SCAN_REPORT=$(BUILD_DIR)/scan_chains.rpt SCAN_NETLIST=$(ECO1_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO1_DIR)/6_final.v
@@ -24,7 +24,7 @@ ECO3_SCRIPT_SETTINGS = BUILD_DIR=$(ECO3_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2
     SCAN_REPORT=$(ECO3_DIR)/scan_chains.rpt SCAN_NETLIST=$(ECO3_DIR)/6_final.v FOUR_STATE_NETLIST=$(ECO3_DIR)/6_final.v
 
 # Release 1.4 is laid out again from its own synthesis, with its own scan chains, and carries
-# release 1.2's spares. The layout check holds its core to Release 1.0's floorplan, which
+# Release 1.2's spare groups and top-up groups of its own. The layout check holds its core to Release 1.0's floorplan, which
 # sized the frozen outline at RTL freeze for 54%. With the repair's flops, Release 1.4's own
 # floorplan is 61.29% utilized.
 ECO4_SCRIPTS = $(ECO2_SCRIPTS)
@@ -34,7 +34,7 @@ ECO4_SCRIPT_SETTINGS = BUILD_DIR=$(ECO4_DIR) LAYOUT_FLOORPLAN_ODB=$(BUILD_DIR)/2
 .PHONY: signoff signoff-uba signoff-eco1 signoff-eco2 signoff-eco3 signoff-eco4 eco1-all
 
 # Release 1.4's layout is built from the start, beside Release 1.0's flow, and its sign-off
-# waits for Release 1.3's final database. The views are independent OpenROAD runs, four at
+# waits for Release 1.0's final database. The views are independent OpenROAD runs, four at
 # a time.
 signoff:
 	@mkdir -p $(BUILD_DIR)
@@ -42,36 +42,18 @@ signoff:
 	$(MAKE) --no-print-directory eco4-layout > $(BUILD_DIR)/eco4_layout.log 2>&1 & \
 	eco4=$$!; \
 	uba=""; \
-	eco1=""; \
-	eco2=""; \
-	eco3=""; \
 	if $(MAKE) --no-print-directory finish && $(MAKE) --no-print-directory -j 4 views; then \
 	    $(MAKE) --no-print-directory signoff-uba > $(BUILD_DIR)/signoff_uba.log 2>&1 & \
 	    uba=$$!; \
-	    if $(MAKE) --no-print-directory eco1-all; then \
-	        $(MAKE) --no-print-directory signoff-eco1 > $(BUILD_DIR)/signoff_eco1.log 2>&1 & \
-	        eco1=$$!; \
-	        if $(MAKE) --no-print-directory eco2-all; then \
-	            $(MAKE) --no-print-directory signoff-eco2 > $(BUILD_DIR)/signoff_eco2.log 2>&1 & \
-	            eco2=$$!; \
-	            if $(MAKE) --no-print-directory eco3-all; then \
-	                $(MAKE) --no-print-directory signoff-eco3 > $(BUILD_DIR)/signoff_eco3.log 2>&1 & \
-	                eco3=$$!; \
-	            fi; \
-	        fi; \
-	    fi; \
 	fi; \
 	wait $$eco4 || failed=1; \
 	cat $(BUILD_DIR)/eco4_layout.log; \
-	if [ -n "$$eco3" ] && [ $$failed -eq 0 ]; then \
+	if [ -n "$$uba" ] && [ $$failed -eq 0 ]; then \
 	    $(MAKE) --no-print-directory signoff-eco4 || failed=1; \
 	else \
 	    failed=1; \
 	fi; \
 	if [ -n "$$uba" ]; then wait $$uba || failed=1; cat $(BUILD_DIR)/signoff_uba.log; else failed=1; fi; \
-	if [ -n "$$eco1" ]; then wait $$eco1 || failed=1; cat $(BUILD_DIR)/signoff_eco1.log; else failed=1; fi; \
-	if [ -n "$$eco2" ]; then wait $$eco2 || failed=1; cat $(BUILD_DIR)/signoff_eco2.log; else failed=1; fi; \
-	if [ -n "$$eco3" ]; then wait $$eco3 || failed=1; cat $(BUILD_DIR)/signoff_eco3.log; else failed=1; fi; \
 	test $$failed -eq 0
 
 signoff-uba:

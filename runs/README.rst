@@ -635,3 +635,14 @@ sign-off's record check compares later runs with them.
      - 10,290.5 (cells only)
      - 67,229
      - report_entry.rst
+   * - b26
+     - 09d9646, make signoff from an empty build folder, clean clone with the lock
+     - SIGNOFF PASS uba, uba_eco1, uba_eco2, uba_eco3; SIGNOFF FAIL uba_eco4 on slack, electrical and record
+     - -47.6 (uba_eco4, func and capture SS)
+     - -73.9
+     - +7.9
+     - 0
+     - 0
+     - 11,094.8 (cells only)
+     - 72,283
+     - report_entry.rst

@@ -733,3 +733,63 @@ Release 1.0's synthesis in that folder and overwrote its 1_synth.v before it
 was stopped. ``make eco3-synth`` in b24's checkout wrote the same netlist
 again (59,894 cells, 11,316.9 um2). The sign-off verdicts above came before
 it. b24's folder is not used for a release run.
+
+Run b26: make signoff from an empty build folder
+------------------------------------------------
+
+b26 ran ``make signoff`` at 09d9646 in a clean clone with the lock beside it,
+from an empty build folder, with no move of its checkout (08:47 to 13:30 UTC,
+8 threads a part). It built Release 1.0, the three metal ECOs and Release 1.4,
+each with its sign-off and own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - own scripts
+   * - uba (1.0)
+     - SIGNOFF PASS, 29 passed
+     - all pass
+   * - uba_eco1 (1.1)
+     - SIGNOFF PASS, 31 passed
+     - all pass
+   * - uba_eco2 (1.2)
+     - SIGNOFF PASS, 31 passed
+     - all pass
+   * - uba_eco3 (1.3)
+     - SIGNOFF PASS, 31 passed
+     - all pass
+   * - uba_eco4 (1.4)
+     - SIGNOFF FAIL: slack, electrical and record (28 passed)
+     - views-check fails, the rest pass (spare-check included)
+
+Release 1.4's layout, from its sign-off report:
+
+::
+
+    fail setup/func/SS: -0.04764 ns (at least 0), u_report_queue.read_slot[53]_reg/QN to u_report_queue.head_word[44]_reg/D; 2 of 22775 endpoints miss, by 0.07388 ns in all
+    fail slew/func/SS: 7 pins over; worst _068790_/A1 0.361 ns (at most 0.32), _068793_/A2 0.3604 ns (at most 0.32)
+    fail cell_area_um2: 11095, recorded as 10290 (within 206)
+    MISS  lib func SS setup slack      -35.6 ps, u_uba/grant_tready to grant_tready
+
+- The repair on global routes ended at -62.1 ps (f2: -12.0 ps), with 71,191
+  cells and 10,977.1 um2. An OpenSTA session on the routed database with its
+  own extraction read -0.59 ps at func SS (grant_tready). The func round read
+  +0.67 ps and 167 slew and capacitance misses. Sign-off reads -47.6 ps on
+  the read of the oldest entry (read_slot to head_word, a one-hot AND-OR over
+  65 entries of 55 bits) and seven slew misses up to 361 ps. The read has to
+  be shortened, for example by selecting the next oldest entry a cycle ahead;
+  that was not tried.
+- The record check fails because runs/signoff.csv holds f2's rows, and the
+  layout is a new one (cells, area, wire length). Rows for the mended layout
+  can only be written once it passes.
+- The hold stage found +7.2 ps at FF and repaired nothing.
+- The spare step's first pass left 1,105 cell and kind pairs over the rule,
+  two top-up rounds added four groups, the tie nets routed with no marker,
+  and spare-check passed: 626 spares in 60 groups (register 8, control 5,
+  base 47) and 73 tie cells, worst 19.93 um for a gate kind and 26.76 um for
+  a flop.
+- Utilization 72.57%, 10,380 registers, 72,283 placed cells, power 77.7 mW
+  (58.5 mW in the SRAMs, an estimate), IR drop 1.25%.
+

@@ -158,11 +158,11 @@ gds = "build/eco4/6_final.gds"
 # The repair adds about 3,780 flops to the synthesized netlist and replaces the report queue's
 # entry logic, which a flat netlist can't place among release 1.3's cells, so the block is
 # placed, scanned, clocked and routed again.
-# What chip integration has built around stays as release 1.3 has it.
+# What chip integration has built around stays as releases 1.0 to 1.3 have it.
 [frozen]
-start = "build/eco3/6_final.odb"
+start = "build/uba/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.0's flow lays the patched RTL out again inside release 1.3's floorplan, so cells, clock tree and wires are new, while ports, pin shapes, pin order and the die and core outline are release 1.3's"
+reason = "release 1.0's flow lays the patched RTL out again inside the frozen floorplan, so cells, clock tree and wires are new, while ports, pin shapes, pin order and the die and core outline are those of release 1.0, which releases 1.1 to 1.3 kept unchanged"
 
 # ECO TARGETS
 # The fix must fit release 1.3's core, and costs the buffer's 65 entries of 55 bits, their

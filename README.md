@@ -49,12 +49,23 @@ uba_eco4 (29 passed; lock not applicable in the clone, record written) with
 own script passed on that layout but spare-check. The spare ECO of Release
 1.2, run on this layout, placed 646 spares where the specification gives 714,
 and 599 cell and kind pairs in the buffer's area lie over 20 um from a spare
-of the kind (worst 23.41 um), which stands in signoff/pending.
-f2's layout predates the change for offset and truncated-burst reports, and
-no layout of the current sources has been signed off yet. make signoff builds
-and signs off Release 1.4 (since ca81a68, with the hold stage since 0e4f3f8),
-but no run of it from a clean checkout has been made, so Release 1.4 is not
-released (runs/report_entry.rst).
+of the kind (worst 23.41 um).
+f2's layout predates the change for offset and truncated-burst reports. Run
+b26, `make signoff` from an empty build folder at 09d9646 in a clean clone
+with the lock, gave SIGNOFF PASS uba, uba_eco1, uba_eco2 and uba_eco3 with
+every own script passing, and SIGNOFF FAIL uba_eco4 on slack, electrical and
+record. On Release 1.4's layout the read of the buffer's oldest entry misses
+setup by 47.6 ps at func and capture SS, seven pins miss the slew limit (worst
+361 ps), views-check reads -35.6 ps at grant_tready, and the record check
+fails since runs/signoff.csv still holds f2's rows. The spare step with its
+top-up groups passed spare-check on that layout (worst 19.93 um for a gate
+kind). Release 1.4 is not released (runs/report_entry.rst, section Run b26;
+its spare map is runs/b26_final_spares.png).
+
+Since b26, make signoff and CI build only Release 1.0 and Release 1.4, and
+Release 1.4's frozen check compares with Release 1.0's final database. The
+metal ECOs of Releases 1.1 to 1.3 stay in the tree outside the build and CI,
+and b26 at 09d9646 is the last run of them (section Use).
 
 The SRAMs' cell delays are read at 0.85 and 1.15 in the sign-off SDC since
 3d21ac0 (constraints/uba_clocks.sdc), 5% and the further 10% that the
@@ -121,7 +132,9 @@ it.
 
 ## Targets and results
 
-Figures of Release 1.4 from run f2: the layout of commit 0e4f3f8 in b25's
+Figures of Release 1.4 from run f2, whose RTL still held offset and
+truncated-burst reports in a register each (b26's layout of the current
+sources fails sign-off, section Status): the layout of commit 0e4f3f8 in b25's
 clone, `signoff run signoff/uba_eco4.toml --record` and the own scripts on
 build/eco4, unless a run is named. Release 1.2's figures, from b22, are in
 runs/release_1_2.rst, Release 1.1's, from b17, in runs/release_1_1.rst, and
@@ -153,8 +166,8 @@ Release 1.0's, from b16, in runs/release_1_0.rst.
 | scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 9,552 flops; the 42 spare flops on no chain | make scan-shift and layout-check, f2 |
 | clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | make controller-sim-final, f2 |
 | hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | worst setup +20.9 ps (func and capture, SS, grant_tready), worst hold +4.5 ps (func, FF, rx_data[54]); no port check reads better around a model | make views-check, f2 |
-| spare cells | the specification's mix and count (section Spare cells) | missed: 646 spares in 58 groups (register 7, control 9, base 42) and 74 tie cells, against the specification's 714 spares in 11, 12 and 35 groups (signoff/pending) | make spare-check, f2 |
-| distance to the nearest spare of each kind | gates 20 um, flops 30 um | missed: gates worst 23.41 um (NAND2), 599 cell and kind pairs over 20 um, all in the buffer's area; flops worst 26.08 um (signoff/pending) | make spare-check, f2 |
+| spare cells | the specification's mix and count (section Spare cells) | missed on f2: 646 spares in 58 groups (register 7, control 9, base 42) and 74 tie cells, against the specification's 714 spares in 11, 12 and 35 groups; b26 with top-up groups: 626 in 60 (8, 5, 47), 73 ties | make spare-check, f2 and b26 |
+| distance to the nearest spare of each kind | gates 20 um, flops 30 um | missed on f2: gates worst 23.41 um (NAND2), 599 cell and kind pairs over 20 um; b26 with top-up groups: gates worst 19.93 um, flops 26.76 um | make spare-check, f2 and b26 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the extra runs; the design's own bench alone 86.7% and 90.0% (Known weaknesses) | signoff mutants, f2 |
 | coverage | 90% lines and branches | 99.53% lines, 98.50% branches | signoff coverage, f2 |
 
@@ -258,16 +271,16 @@ Closed in Release 1.0:
 
 Open for Release 1.4:
 
-- The spare cells of Release 1.4 (spare-check, signoff/pending).
-  eco/spare_cells derives its group sites from the cell map of the layout it
-  starts from, and on f2's it found 7 register and 9 control sites where 1.1's
-  gave 11 and 12, and none close enough to the buffer's cells in the
-  north-west. More groups over that area, placed for Release 1.4 alone, are
-  the next step, with the specification's group table brought to what is
-  placed.
-- Release 1.3's release run with `--release`, and Release 1.4's, each a
-  `make signoff` from a clean checkout, and the integration notes, which
-  still speak of Release 1.2 apart from the timing models and the derate.
+- Setup on the read of the report queue's oldest entry (-47.6 ps at func SS
+  on b26), seven slew misses, and views-check at grant_tready (-35.6 ps).
+- uba_eco4's rows of runs/signoff.csv, once its layout passes, and then a
+  `make signoff` from a clean checkout of the build as it now stands, and
+  `--release`.
+- The specification's spare group table, which gives Release 1.2's 714
+  spares; b26's Release 1.4 layout carries 626 in 60 groups with 73 ties.
+- The integration notes, which still speak of Release 1.2 apart from the
+  timing models and the derate (Release 1.4's scan chains are 1,327, 1,328,
+  1,285 five times and 1,286 flops long, and its LEF's obstructions differ).
 
 Open:
 
@@ -431,9 +444,10 @@ Seen in runs and in review of the bench:
 
 ## Release
 
-Release 1.4 is not released: it has been laid out and signed off in run f2
-(uba_eco4 only, in b25's clone), but no `make signoff` from a clean checkout,
-and no run with `--release`, has been made with it, and spare-check misses.
+Release 1.4 is not released: its last layout (b26, at 09d9646) fails
+uba_eco4's slack, electrical and record checks, and no run with `--release`
+has been made with it. Release 1.3 is not released either: b26 gave SIGNOFF
+PASS uba_eco3, but no `--release` run was made.
 
 Release 1.2 is commit f85335f. Its release run is b22 (above), and the
 figures of this README are that run's. The commits after it add the run's
@@ -464,35 +478,33 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/uba.toml --only lock,design,bench,coverage,mutants`, the
-same with faults on the patched sources of the QUEUE_LEVEL ECO
-(signoff/uba_eco1.toml), of the EVENT_STATUS ECO (signoff/uba_eco3.toml) and of
-the report-entry repair (signoff/uba_eco4.toml), the
+same with faults on Release 1.4's patched sources (signoff/uba_eco4.toml), the
 project's four-state and clock-controller simulations, the flow through global
-placement, `signoff run --early` on the globally placed database, and the
-floorplan and scan check (scripts/check_floorplan.tcl), which also fails on any
-die other than the frozen outline.
+placement, `signoff run --early` on the globally placed database and on Release
+1.4's synthesized netlist, and the floorplan and scan check
+(scripts/check_floorplan.tcl), which also fails on any die other than the
+frozen outline.
 
-The first three sign-off steps run beside the flow, ci-eco4 starts when
-ci-signoff has ended, the simulations start when ci-eco1 has ended, and the early run and the floorplan check start together when the
-flow has ended, since both read build/uba/4_1_global.odb. Each step has its own
-thread count, set in flow/ci.mk, and no more than 14 threads are asked for at
-once on the 15-core build machine. A `NUM_THREADS` given to `make ci` has no effect. The flow keeps
-the default of 8 threads, so its checkpoints are those of a release build.
+ci-signoff, ci-tests, ci-early-eco4 and the flow start together, ci-eco4 starts
+when ci-signoff has ended, and the early run and the floorplan check start
+together when the flow has ended, since both read build/uba/4_1_global.odb.
+Each step has its own thread count, set in flow/ci.mk, and no more than 13
+threads are asked for at once on the 15-core build machine. A `NUM_THREADS`
+given to `make ci` has no effect. The flow keeps the default of 8 threads, so
+its checkpoints are those of a release build.
 
-| step | starts | threads | seconds |
-|---|---|---|---|
-| ci-signoff | at once | 2 | 352 |
-| ci-eco1 | at once | 2 | 357 |
-| ci-eco3 | at once | 2 | 436 |
-| ci-eco4 | after ci-signoff | 2 | 435 |
-| ci-tests | after ci-eco1 | 1 | 11 |
-| ci-flow | at once | 8 | 674 |
-| ci-early | after ci-flow | 8 | 64 |
-| ci-floorplan | after ci-flow | 1 | 2 |
+| step | starts | threads |
+|---|---|---|
+| ci-signoff | at once | 2 |
+| ci-eco4 | after ci-signoff | 2 |
+| ci-tests | at once | 1 |
+| ci-flow | at once | 8 |
+| ci-early | after ci-flow | 8 |
+| ci-early-eco4 | at once | 2 |
+| ci-floorplan | after ci-flow | 1 |
 
-The seconds are from one run of `.ci/run` on a clean clone at e23b0ea with an
-empty HOME and an empty build folder, alone on the build machine, which took
-788 s in all. ci-signoff and ci-eco4 after it make up the total.
+The patched sources of Releases 1.1 and 1.3 are not checked in CI, since
+Release 1.4's sources carry both patches.
 
 Every step runs even when another fails. Its log is build/uba/ci_logs/STEP.log,
 and `make ci` prints a PASS or FAIL line with the step's seconds, the last 30
@@ -509,16 +521,50 @@ Flow stages, each with its checkpoint under build/uba:
     make controller-sim-final                      # clock controllers on the routed netlist with SDF at SS and FF
     make layout-check                              # outline, pins, chains and routing layers of the final layout
     make spare-check                               # spares of each kind near every placed cell of a layout with spares (from 1.2)
-    make signoff                                   # Release 1.0, the three ECOs and Release 1.4, each with its sign-off and own scripts
+    make signoff                                   # Release 1.0 and Release 1.4, each with its sign-off and own scripts
 
-The ECO's steps, each under build/eco1:
+The report-entry repair's steps, under build/eco4:
+
+    make eco4-source eco4-cases                    # 1.3's patched sources with eco/report_entry, and its case files
+    make eco4-flow                                 # the patched RTL through Release 1.0's flow in build/eco4/flow, same floorplan
+    make eco4-layout                               # eco4-flow, hold at FF as sign-off times it, spares, finish, views, pictures
+    make signoff-eco4                              # sign-off and own scripts, after Release 1.0's layout
+
+Its sign-off configuration is signoff/uba_eco4.toml, whose frozen table holds
+ports, pins, pin order and outline to Release 1.0's final database, which
+Releases 1.1 to 1.3 kept unchanged, and its
+planted fault is tests/cases/report_entry_fault.patch. The requirements ask
+for an ECO as a script on the frozen database; this repair adds too many
+cells for that, which is why it is laid out again. Its scan stage runs through
+eco/report_entry/scan_stitch.tcl, which buffers an input port that the place
+stage's repair left driving buffers alone (scan_en in this netlist) and then
+runs Release 1.0's scan script.
+Its spare step (eco/report_entry/spares.tcl) runs Release 1.2's
+eco/spare_cells/eco.tcl and adds top-up groups from
+eco/report_entry/spare_topup.py wherever a cell is left beyond the rule.
+
+Releases 1.1 to 1.3 were metal changes on the routed databases before them.
+Release 1.4 is laid out from sources that carry their patches, so their layout
+steps, sign-off configurations and own-script settings stay in the tree but are
+outside make signoff and CI. make signoff last built and signed them off at
+09d9646 (run b26). Their steps below, and `make signoff-eco1` to
+`make signoff-eco3`, still run them by hand.
+
+The QUEUE_LEVEL ECO's steps (Release 1.1), each under build/eco1:
 
     make eco1-source                               # 1.0's sources with the patches of eco/queue_level in build/eco1/src
     make eco1-synth                                # the patched RTL through 1.0's synthesis script
     make eco1 eco1-finish eco1-views               # splice, 1.0's repair rounds, finish and views
     make -f flow/layout.mk BUILD_DIR=build/eco1 views-check   # an own check on the ECO's layout
 
-The EVENT_STATUS ECO's function steps, each under build/eco3:
+The spare ECO's steps (Release 1.2), each under build/eco2, on the QUEUE_LEVEL ECO's final database:
+
+    make eco2 eco2-finish eco2-views eco2-picture  # spares and tie cells, tie nets routed, finish, views, spare map
+    make -f flow/layout.mk BUILD_DIR=build/eco2 spare-check   # spare distances on the spare ECO's layout
+    env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 LAYOUT=build/eco2/6_final.odb CORNER=SS \
+        openroad -no_init -no_splash -exit scripts/spare_leakage.tcl   # leakage of the spare and tie cells alone
+
+The EVENT_STATUS ECO's function steps (Release 1.3), each under build/eco3:
 
     make eco3-source                               # 1.1's patched sources and the documents with the patches of eco/event_status in build/eco3/src
     make eco3-cases                                # eco/event_status/cases.patch remade from the patched model, against 1.1's case files
@@ -531,29 +577,6 @@ Its layout steps, on the spare ECO's final database:
 
 Its sign-off configuration is signoff/uba_eco3.toml, and its planted fault is
 tests/cases/event_status_fault.patch.
-
-The report-entry repair's steps, under build/eco4:
-
-    make eco4-source eco4-cases                    # 1.3's patched sources with eco/report_entry, and its case files
-    make eco4-flow                                 # the patched RTL through Release 1.0's flow in build/eco4/flow, same floorplan
-    make eco4-layout                               # eco4-flow, hold at FF as sign-off times it, 1.2's spares, finish, views, pictures
-    make signoff-eco4                              # sign-off and own scripts, after Release 1.3's layout (eco3-all)
-
-Its sign-off configuration is signoff/uba_eco4.toml, whose frozen table holds
-ports, pins, pin order and outline to Release 1.3's final database, and its
-planted fault is tests/cases/report_entry_fault.patch. The requirements ask
-for an ECO as a script on the frozen database; this repair adds too many
-cells for that, which is why it is laid out again. Its scan stage runs through
-eco/report_entry/scan_stitch.tcl, which buffers an input port that the place
-stage's repair left driving buffers alone (scan_en in this netlist) and then
-runs Release 1.0's scan script.
-
-The spare ECO's steps, each under build/eco2, on the QUEUE_LEVEL ECO's final database:
-
-    make eco2 eco2-finish eco2-views eco2-picture  # spares and tie cells, tie nets routed, finish, views, spare map
-    make -f flow/layout.mk BUILD_DIR=build/eco2 spare-check   # spare distances on the spare ECO's layout
-    env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 LAYOUT=build/eco2/6_final.odb CORNER=SS \
-        openroad -no_init -no_splash -exit scripts/spare_leakage.tcl   # leakage of the spare and tie cells alone
 
 `NUM_THREADS` (default 8) pins the thread count, so runs repeat exactly. A stage
 runs again only when the content of one of its inputs changes, or the thread
