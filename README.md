@@ -493,15 +493,19 @@ threads are asked for at once on the 15-core build machine. A `NUM_THREADS`
 given to `make ci` has no effect. The flow keeps the default of 8 threads, so
 its checkpoints are those of a release build.
 
-| step | starts | threads |
-|---|---|---|
-| ci-signoff | at once | 2 |
-| ci-eco4 | after ci-signoff | 2 |
-| ci-tests | at once | 1 |
-| ci-flow | at once | 8 |
-| ci-early | after ci-flow | 8 |
-| ci-early-eco4 | at once | 2 |
-| ci-floorplan | after ci-flow | 1 |
+| step | starts | threads | seconds |
+|---|---|---|---|
+| ci-signoff | at once | 2 | 258 |
+| ci-eco4 | after ci-signoff | 2 | 524 |
+| ci-tests | at once | 1 | 10 |
+| ci-flow | at once | 8 | 618 |
+| ci-early | after ci-flow | 8 | 62 |
+| ci-early-eco4 | at once | 2 | 205 |
+| ci-floorplan | after ci-flow | 1 | 1 |
+
+The seconds are from one run of `.ci/run` on a clean clone at 5d818bf with an
+empty HOME and an empty build folder, alone on the build machine, which took
+782 s in all. ci-signoff and ci-eco4 after it make up the total.
 
 The patched sources of Releases 1.1 and 1.3 are not checked in CI, since
 Release 1.4's sources carry both patches.
