@@ -33,7 +33,7 @@ eco4-cases: $(ECO4_SOURCE)/design.json
 # entry logic, of which a flat netlist keeps no boundary, so 1.3's placement can't be kept. Release 1.0's
 # flow lays the patched RTL out again from synthesis, in build/eco4/flow, with the floorplan
 # that its scripts make for every release: the frozen outline, pins, pin order, macros and
-# power grid, which sign-off compares with release 1.3's final database. Release 1.2's spare
+# power grid, which sign-off compares with release 1.0's final database. Release 1.2's spare
 # cells are then added to the routed layout as they were to release 1.1's.
 ECO4_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO4_SOURCE)/design.json"))["files"]))')
 ECO4_FLOW := $(ECO4_DIR)/flow
@@ -77,11 +77,39 @@ $(ECO4_DIR)/splice.hash: $(ECO4_START) FORCE
 	@{ sha256sum $(ECO4_SPARE_SCRIPTS) $(ECO4_START); echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
 	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
-$(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/splice.hash
+$(ECO4_DIR)/6_spares.odb: $(ECO4_DIR)/splice.hash
 	@echo "eco4 spares: eco/report_entry/spares.tcl"
 	@env BUILD_DIR=$(ECO4_DIR) ECO_START=$(ECO4_START) ECO_OUT=$@ $(OPENROAD) eco/report_entry/spares.tcl \
 	    > $(ECO4_DIR)/splice.log 2>&1 || { tail -n 30 $(ECO4_DIR)/splice.log; exit 1; }
 	@grep "^eco spare_cells" $(ECO4_DIR)/splice.log
+
+# SETUP AND SLEW ON SIGN-OFF'S PARASITICS
+# Release 1.0's func round on the spare layout, with the parasitics that sign-off extracts
+# from it at SS (one set of rules serves every corner in this kit). Sign-off gives the cut
+# layers a resistance that the kit's LEF leaves out (17.2 ohm on V1 to V3), and
+# the read of the report queue's oldest entry, an AND-OR over 65 entries whose select nets
+# each reach 55 flops, read tens of ps slower there than on the flow's own extraction, with
+# slew misses on the longest nets. The round repairs slew, capacitance, setup and hold in
+# func within its margins and routes only the nets that it changed.
+ECO4_LATE_SIGNOFF := $(ECO4_DIR)/late_parasitics
+
+$(ECO4_DIR)/late.hash: $(ECO4_DIR)/6_spares.odb FORCE
+	@{ sha256sum flow/eco.tcl $(STAGE_SETUP) signoff/$(DESIGN)_eco4.limits.toml \
+	    constraints/$(DESIGN)_func.sdc $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
+
+$(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/late.hash
+	@echo "eco4 late round: sign-off's parasitics of 6_spares.odb, then flow/eco.tcl in func"
+	@signoff run signoff/$(DESIGN)_eco4.toml -D layout=6_spares --only parasitics -j $(NUM_THREADS) \
+	    --out $(ECO4_LATE_SIGNOFF) > $(ECO4_DIR)/late_parasitics.log 2>&1; \
+	    spef=$(ECO4_LATE_SIGNOFF)/parasitics/SS.spef; \
+	    test -s $$spef || { tail -n 30 $(ECO4_DIR)/late_parasitics.log; ls $(ECO4_LATE_SIGNOFF)/parasitics; \
+	        echo "eco4 late round: no $$spef"; exit 1; }; \
+	    echo "eco4 late round: $$spef ($$(grep -h '^SIGNOFF' $(ECO4_DIR)/late_parasitics.log))"; \
+	    env BUILD_DIR=$(ECO4_DIR) ECO_NAME=late ECO_MODE=func SDC_FILE=constraints/$(DESIGN)_func.sdc \
+	    ECO_IN=$(ECO4_DIR)/6_spares.odb ECO_SPEF=$$spef ECO_OUT=$@ $(OPENROAD) flow/eco.tcl \
+	    > $(ECO4_DIR)/eco_late.log 2>&1 || { tail -n 30 $(ECO4_DIR)/eco_late.log; exit 1; }
+	@grep "^eco func" $(ECO4_DIR)/eco_late.log
 
 # FINISH AND VIEWS
 eco4-finish: $(ECO4_DIR)/6_final.gds

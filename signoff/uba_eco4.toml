@@ -1,6 +1,11 @@
 include = "signoff/uba_eco4.limits.toml"
 design = "build/eco4/src/design.json"
 
+# The layout that sign-off reads. make's late round takes the parasitics of the spare
+# layout from "signoff run ... -D layout=6_spares --only parasitics".
+[vars]
+layout = "6_final"
+
 # MODES
 [[mode]]
 name = "func"
@@ -151,7 +156,7 @@ fails = "bench"
 
 [files]
 synth = "build/eco4/flow/1_synth.v"
-odb = "build/eco4/6_final.odb"
+odb = "build/eco4/$layout.odb"
 gds = "build/eco4/6_final.gds"
 
 # FROZEN
