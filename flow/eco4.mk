@@ -90,12 +90,14 @@ $(ECO4_DIR)/6_spares.odb: $(ECO4_DIR)/splice.hash
 # the read of the report queue's oldest entry, an AND-OR over 65 entries whose select nets
 # each reach 55 flops, read tens of ps slower there than on the flow's own extraction, with
 # slew misses on the longest nets. The round repairs slew, capacitance, setup and hold in
-# func within its margins and routes only the nets that it changed.
+# func within its margins and routes only the nets that it changed. Its SDC,
+# eco/report_entry/late_func.sdc, is the func SDC with grant_tready's budget 40 ps tighter,
+# which the hand-off models need (views-check).
 ECO4_LATE_SIGNOFF := $(ECO4_DIR)/late_parasitics
 
 $(ECO4_DIR)/late.hash: $(ECO4_DIR)/6_spares.odb FORCE
 	@{ sha256sum flow/eco.tcl $(STAGE_SETUP) signoff/$(DESIGN)_eco4.limits.toml \
-	    constraints/$(DESIGN)_func.sdc $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
+	    eco/report_entry/late_func.sdc $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
 	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/late.hash
@@ -106,7 +108,7 @@ $(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/late.hash
 	    test -s $$spef || { tail -n 30 $(ECO4_DIR)/late_parasitics.log; ls $(ECO4_LATE_SIGNOFF)/parasitics; \
 	        echo "eco4 late round: no $$spef"; exit 1; }; \
 	    echo "eco4 late round: $$spef ($$(grep -h '^SIGNOFF' $(ECO4_DIR)/late_parasitics.log))"; \
-	    env BUILD_DIR=$(ECO4_DIR) ECO_NAME=late ECO_MODE=func SDC_FILE=constraints/$(DESIGN)_func.sdc \
+	    env BUILD_DIR=$(ECO4_DIR) ECO_NAME=late ECO_MODE=func SDC_FILE=eco/report_entry/late_func.sdc \
 	    ECO_IN=$(ECO4_DIR)/6_spares.odb ECO_SPEF=$$spef ECO_OUT=$@ $(OPENROAD) flow/eco.tcl \
 	    > $(ECO4_DIR)/eco_late.log 2>&1 || { tail -n 30 $(ECO4_DIR)/eco_late.log; exit 1; }
 	@grep "^eco func" $(ECO4_DIR)/eco_late.log
