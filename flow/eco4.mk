@@ -50,7 +50,9 @@ eco4-flow: $(ECO4_SOURCE)/design.json
 	    SCAN_SCRIPT=eco/report_entry/scan_stitch.tcl SCAN_INPUTS="eco/report_entry/scan_stitch.tcl flow/scan_stitch.tcl" finish
 
 # HOLD AT FF
-# Input ports' hold in func at FF, timed as sign-off times it, on the flow's routed database
+# Input ports' hold in func at FF, timed as sign-off times it, on the flow's routed database.
+# With nothing to repair the stage copies its input, with the input's date, so the output
+# is touched to stand after its hash.
 $(ECO4_DIR)/hold.hash: eco4-flow FORCE
 	@mkdir -p $(ECO4_DIR)
 	@{ sha256sum eco/report_entry/hold.tcl flow/clock_cells.tcl $(TIMING_SETUP) $(ECO4_FLOW)/6_final.odb \
@@ -63,6 +65,7 @@ $(ECO4_DIR)/6_hold.odb: $(ECO4_DIR)/hold.hash
 	    HOLD_SPEF=$(ECO4_FLOW)/6_final.spef HOLD_OUT=$@ $(OPENROAD) eco/report_entry/hold.tcl \
 	    > $(ECO4_DIR)/hold.log 2>&1 || { tail -n 30 $(ECO4_DIR)/hold.log; exit 1; }
 	@grep "^hold func FF" $(ECO4_DIR)/hold.log
+	@touch $@
 
 # SPARE CELLS
 # Release 1.2's groups, then top-up groups for the cells that a dense area leaves out of reach
@@ -91,17 +94,18 @@ $(ECO4_DIR)/6_spares.odb: $(ECO4_DIR)/splice.hash
 # each reach 55 flops, read tens of ps slower there than on the flow's own extraction, with
 # slew misses on the longest nets. The round repairs slew, capacitance, setup and hold in
 # func within its margins and routes only the nets that it changed. Its SDC,
-# eco/report_entry/late_func.sdc, is the func SDC with grant_tready's budget 40 ps tighter,
-# which the hand-off models need (views-check).
+# eco/report_entry/late_func.sdc, is the func SDC tightened for the repair: grant_tready's
+# budget 40 ps tighter, which the hand-off models need (views-check), 50 ps more setup
+# uncertainty at the head register, and slew held to 300 ps.
 ECO4_LATE_SIGNOFF := $(ECO4_DIR)/late_parasitics
 
 $(ECO4_DIR)/late.hash: $(ECO4_DIR)/6_spares.odb FORCE
-	@{ sha256sum flow/eco.tcl $(STAGE_SETUP) signoff/$(DESIGN)_eco4.limits.toml \
+	@{ sha256sum eco/report_entry/late_eco.tcl eco/spare_cells/finish.tcl flow/eco.tcl $(STAGE_SETUP) signoff/$(DESIGN)_eco4.limits.toml \
 	    eco/report_entry/late_func.sdc $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
 	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 $(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/late.hash
-	@echo "eco4 late round: sign-off's parasitics of 6_spares.odb, then flow/eco.tcl in func"
+	@echo "eco4 late round: sign-off's parasitics of 6_spares.odb, then eco/report_entry/late_eco.tcl in func"
 	@signoff run signoff/$(DESIGN)_eco4.toml -D layout=6_spares --only parasitics -j $(NUM_THREADS) \
 	    --out $(ECO4_LATE_SIGNOFF) > $(ECO4_DIR)/late_parasitics.log 2>&1; \
 	    spef=$(ECO4_LATE_SIGNOFF)/parasitics/SS.spef; \
@@ -109,7 +113,7 @@ $(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/late.hash
 	        echo "eco4 late round: no $$spef"; exit 1; }; \
 	    echo "eco4 late round: $$spef ($$(grep -h '^SIGNOFF' $(ECO4_DIR)/late_parasitics.log))"; \
 	    env BUILD_DIR=$(ECO4_DIR) ECO_NAME=late ECO_MODE=func SDC_FILE=eco/report_entry/late_func.sdc \
-	    ECO_IN=$(ECO4_DIR)/6_spares.odb ECO_SPEF=$$spef ECO_OUT=$@ $(OPENROAD) flow/eco.tcl \
+	    ECO_IN=$(ECO4_DIR)/6_spares.odb ECO_SPEF=$$spef ECO_OUT=$@ $(OPENROAD) eco/report_entry/late_eco.tcl \
 	    > $(ECO4_DIR)/eco_late.log 2>&1 || { tail -n 30 $(ECO4_DIR)/eco_late.log; exit 1; }
 	@grep "^eco func" $(ECO4_DIR)/eco_late.log
 
