@@ -87,16 +87,18 @@ $(ECO4_DIR)/6_spares.odb: $(ECO4_DIR)/splice.hash
 	@grep "^eco spare_cells" $(ECO4_DIR)/splice.log
 
 # SETUP AND SLEW ON SIGN-OFF'S PARASITICS
-# Release 1.0's func round on the spare layout, with the parasitics that sign-off extracts
-# from it at SS (one set of rules serves every corner in this kit). Sign-off gives the cut
-# layers a resistance that the kit's LEF leaves out (17.2 ohm on V1 to V3), and
-# the read of the report queue's oldest entry, an AND-OR over 65 entries whose select nets
-# each reach 55 flops, read tens of ps slower there than on the flow's own extraction, with
-# slew misses on the longest nets. The round repairs slew, capacitance, setup and hold in
-# func within its margins and routes only the nets that it changed. Its SDC,
-# eco/report_entry/late_func.sdc, is the func SDC tightened for the repair: grant_tready's
-# budget 40 ps tighter, which the hand-off models need (views-check), 50 ps more setup
-# uncertainty at the head register, and slew held to 300 ps.
+# Release 1.0's func round, run again on the spare layout with the parasitics that sign-off
+# extracts from it at SS (one set of rules serves every corner in this kit; sign-off gives
+# the cut layers a resistance that the kit's LEF leaves out, 17.2 ohm on V1 to V3). The
+# flow's own func round repairs slew and setup on estimates for the nets that it changes,
+# and once they are routed the read of the report queue's oldest entry, an AND-OR over 65
+# entries whose select nets each reach 55 flops, misses setup at func SS. The round repairs
+# slew, capacitance, setup and hold in func within its margins and routes only the nets
+# that it changed. Its SDC, eco/report_entry/late_func.sdc, is the func SDC tightened for
+# the repair: grant_tready's budget 40 ps tighter, which the hand-off models need
+# (views-check), 50 ps more setup uncertainty at the head register, and slew held to
+# 300 ps. eco/report_entry/late_eco.tcl keeps the spare flops' tied pins out of the timing
+# setup check, as the finish does.
 ECO4_LATE_SIGNOFF := $(ECO4_DIR)/late_parasitics
 
 $(ECO4_DIR)/late.hash: $(ECO4_DIR)/6_spares.odb FORCE

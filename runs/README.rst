@@ -646,3 +646,14 @@ sign-off's record check compares later runs with them.
      - 11,094.8 (cells only)
      - 72,283
      - report_entry.rst
+   * - b27
+     - efe731f to 0e624a6, make from an empty build folder: Release 1.0 and Release 1.4 with the late round, new build machine
+     - SIGNOFF PASS uba; SIGNOFF FAIL uba_eco4 on slack and electrical (record rows not written)
+     - -1.2 (uba_eco4, grant_tready, func and capture SS); between registers met
+     - -1.2
+     - -1.0
+     - 0
+     - 0
+     - 11,098.2 (cells only)
+     - 72,328
+     - report_entry.rst

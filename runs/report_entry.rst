@@ -793,3 +793,80 @@ Release 1.4's layout, from its sign-off report:
 - Utilization 72.57%, 10,380 registers, 72,283 placed cells, power 77.7 mW
   (58.5 mW in the SRAMs, an estimate), IR drop 1.25%.
 
+
+Run b27: a late round on sign-off's parasitics
+----------------------------------------------
+
+b27 built Release 1.0 and Release 1.4 with make, 8 threads a part, in the
+working checkout's build folder on a new build machine, from an empty
+folder: ``make finish views`` and ``make eco4-flow`` side by side at efe731f
+(17:00 to 20:27 UTC), then ``make eco4-finish`` with the late round
+(commits b592049 to 0e624a6), ``make eco4-views eco4-picture``,
+``signoff run signoff/uba_eco4.toml --record`` and the own scripts on
+build/eco4. The late round, its SDC and its script were committed before the
+stage that reads them ran, but the late round's first attempt stopped on the
+spare flops' tied clock pins in the timing setup check, and 0e624a6 added
+eco/report_entry/late_eco.tcl, which the second attempt ran.
+
+Release 1.0 came out as on b26: SIGNOFF PASS uba (29 passed, record
+included), final setup +36.3 ps.
+
+Release 1.4's flow gave the figures of b26 stage by stage: 63,130
+synthesized cells, -62.1 ps and 71,191 cells on the route stage's global
+routes. The flow's func round read +0.67 ps and 167 slew and capacitance
+misses, repaired them on estimates for the nets that it changed, and the
+finish read -46.8 ps at func SS on the flow's own extraction (71,437 cells),
+at the read of the oldest entry: read_slot[53]'s QN drives 55 OA22 gates
+through BUFx2 buffers, with slews of 289 to 293 ps at the route stage. So
+b26's -47.6 ps at sign-off is the flow's own routed result, not a gap
+between the two extractions. The hold stage repaired nothing (+7.2 ps), and
+the spare step gave b26's groups (699 cells, 73 tie nets, 4 top-up groups,
+0 markers).
+
+The late round read the spare layout with sign-off's parasitics at
+-97.6 ps under its tightened SDC (-47.6 ps against the func SDC), hold
++10.0 ps and 8 slew misses over 300 ps. repair_design added 43 buffers on 44
+nets; repair_timing then started at -37.3 ps (grant_tready, 4 endpoints),
+resized 9 cells, could not rebuffer read_slot[53]'s or init_busy's nets
+(RSZ-0075), and ended at +1.6 ps under the tightened SDC (RSZ-0062). The
+nets that it changed are timed on wire-load models until routed (EST-0027).
+Routing the 96 changed nets met DRT-1231 on an unchanged scan enable pin
+(u_report_queue.wait_word[0][1710]_reg/SE); its net was routed again, and
+the second route ended after 64 iterations with 183 markers (shorts,
+end-of-line keep-outs and spacing on M2 to M7, on the new buffers' nets and
+others), which eco.tcl does not stop on. The finish then read -1.2 ps of
+setup at grant_tready and -1.0 ps of hold at a state bank's write data on
+the flow's extraction (72,108 cells, 11,088.6 um2). Sign-off's own routing
+check and DRC found no marker on the final layout.
+
+Sign-off of that layout (runs/b27_signoff_excerpt.txt): SIGNOFF FAIL
+uba_eco4, 28 passed, failed slack and electrical; record not applicable,
+since the run wrote runs/signoff.csv, which was then restored to its
+committed rows, as the layout does not pass.
+
+- slack: output setup -1.2 ps at func and capture SS (u_sys_reset.released
+  to grant_tready, 1 of 183 port endpoints), and hold -1.0 ps at FF in every
+  mode (u_drift_tracker.stage4_word[59] to a state bank's wdata_in[59]). The
+  read of the oldest entry no longer misses: setup between registers passes
+  in every mode.
+- electrical: 5 pins over the slew limit at SS in every mode, worst
+  _088969_/A at 335.8 ps against 320 (b26: 7 pins, 361 ps).
+- Every other check passed: lock, design, bench (18 of 18), coverage (99.76%
+  lines, 99.34% branches), mutants (100% and 100% with the extra runs),
+  gatesim, size, equiv, rtl, structure, crossings, frozen, placement,
+  macros, grid, routing, power (77.7 mW), ir (1.25%), drc, lvs, corners,
+  parasitics, clocks, sdc, constrained, exceptions, goals (utilization
+  72.58%, 10,380 registers) and faults. Sign-off counts 63,122 synthesized
+  cells, 72,328 placed cells and 11,098.2 um2.
+
+Own scripts on build/eco4: layout-check, slvt-share (2.64%), spare-check
+(worst 19.93 um for a gate kind, 26.76 um for a flop), clock-budget (sys_clk
+325.7 ps insertion and 49.2 ps skew in func), scan-shift (8 of 8 chains,
+10,366 flops) and four-state passed. views-check failed at grant_tready:
+-39.0 ps around the func and capture SS models. controller-sim-final
+had not ended when this record was written.
+
+The late round mended the read of the oldest entry. grant_tready's repair
+did not survive routing, five slew misses remain, and hold, which the round
+read at +10.0 ps before its changes, misses by 1.0 ps at a state bank's
+write data after them. Release 1.4 is not released.
