@@ -111,7 +111,7 @@ runs/release_1_1.rst, and Release 1.0's, from b16, in runs/release_1_0.rst.
 | router markers, DRC, LVS | none | 0, 0, pass | b27 |
 | signal routing layers | M1 to M7 | M1 to M7 | make layout-check, b27 |
 | scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 10,366 flops; the spare flops on no chain | make scan-shift and layout-check, b27 |
-| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | not measured: the run had not ended when this table was written | make controller-sim-final, b27 |
+| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | make controller-sim-final, b27 |
 | hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | missed: -39.0 ps at grant_tready (func and capture, SS) | make views-check, b27 |
 | spare cells | the specification's mix and count (section Spare cells) | missed: 626 spares in 60 groups and 73 tie cells, against the specification's 714 spares in 11, 12 and 35 groups | make spare-check, b27 |
 | distance to the nearest spare of each kind | gates 20 um, flops 30 um | gates worst 19.93 um, flops 26.76 um | make spare-check, b27 |
