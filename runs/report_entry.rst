@@ -864,7 +864,7 @@ Own scripts on build/eco4: layout-check, slvt-share (2.64%), spare-check
 325.7 ps insertion and 49.2 ps skew in func), scan-shift (8 of 8 chains,
 10,366 flops) and four-state passed. views-check failed at grant_tready:
 -39.0 ps around the func and capture SS models. controller-sim-final
-passed (200 captures at FF, 0 bad; SS and FF pass).
+passed (200 captures at SS and at FF, 0 bad).
 
 The late round mended the read of the oldest entry. grant_tready's repair
 did not survive routing, five slew misses remain, and hold, which the round
