@@ -86,6 +86,29 @@ $(ECO4_DIR)/6_spares.odb: $(ECO4_DIR)/splice.hash
 	    > $(ECO4_DIR)/splice.log 2>&1 || { tail -n 30 $(ECO4_DIR)/splice.log; exit 1; }
 	@grep "^eco spare_cells" $(ECO4_DIR)/splice.log
 
+# A late round: 1 its name (late, late2), 2 the layout that it reads, 3 its script, 4 the
+# layout that it writes. Sign-off's parasitics of the layout that it reads go to
+# build/eco4/NAME_parasitics.
+define ECO4_LATE_ROUND
+$$(ECO4_DIR)/$(1).hash: $$(ECO4_DIR)/$(2).odb FORCE
+	@{ sha256sum $(3) eco/spare_cells/finish.tcl flow/eco.tcl $$(STAGE_SETUP) signoff/$$(DESIGN)_eco4.limits.toml \
+	    eco/report_entry/late_func.sdc $$<; echo "$$(NUM_THREADS)"; } > $$@.new.$$$$$$$$; \
+	    cmp -s $$@.new.$$$$$$$$ $$@ && rm -f $$@.new.$$$$$$$$ || mv -f $$@.new.$$$$$$$$ $$@
+
+$$(ECO4_DIR)/$(4).odb: $$(ECO4_DIR)/$(1).hash
+	@echo "eco4 $(1) round: sign-off's parasitics of $(2).odb, then $(3) in func"
+	@signoff run signoff/$$(DESIGN)_eco4.toml -D layout=$(2) --only parasitics -j $$(NUM_THREADS) \
+	    --out $$(ECO4_DIR)/$(1)_parasitics > $$(ECO4_DIR)/$(1)_parasitics.log 2>&1; \
+	    spef=$$(ECO4_DIR)/$(1)_parasitics/parasitics/SS.spef; \
+	    test -s $$$$spef || { tail -n 30 $$(ECO4_DIR)/$(1)_parasitics.log; ls $$(ECO4_DIR)/$(1)_parasitics/parasitics; \
+	        echo "eco4 $(1) round: no $$$$spef"; exit 1; }; \
+	    echo "eco4 $(1) round: $$$$spef ($$$$(grep -h '^SIGNOFF' $$(ECO4_DIR)/$(1)_parasitics.log))"; \
+	    env BUILD_DIR=$$(ECO4_DIR) ECO_NAME=$(1) ECO_MODE=func SDC_FILE=eco/report_entry/late_func.sdc \
+	    ECO_IN=$$(ECO4_DIR)/$(2).odb ECO_SPEF=$$$$spef ECO_OUT=$$@ $$(OPENROAD) $(3) \
+	    > $$(ECO4_DIR)/eco_$(1).log 2>&1 || { tail -n 30 $$(ECO4_DIR)/eco_$(1).log; exit 1; }
+	@grep "^eco func\|^eco4 $(1)" $$(ECO4_DIR)/eco_$(1).log
+endef
+
 # SETUP AND SLEW ON SIGN-OFF'S PARASITICS
 # Release 1.0's func round, run again on the spare layout with the parasitics that sign-off
 # extracts from it at SS (one set of rules serves every corner in this kit; sign-off gives
@@ -99,25 +122,16 @@ $(ECO4_DIR)/6_spares.odb: $(ECO4_DIR)/splice.hash
 # (views-check), 50 ps more setup uncertainty at the head register, and slew held to
 # 300 ps. eco/report_entry/late_eco.tcl keeps the spare flops' tied pins out of the timing
 # setup check, as the finish does.
-ECO4_LATE_SIGNOFF := $(ECO4_DIR)/late_parasitics
+$(eval $(call ECO4_LATE_ROUND,late,6_spares,eco/report_entry/late_eco.tcl,6_late))
 
-$(ECO4_DIR)/late.hash: $(ECO4_DIR)/6_spares.odb FORCE
-	@{ sha256sum eco/report_entry/late_eco.tcl eco/spare_cells/finish.tcl flow/eco.tcl $(STAGE_SETUP) signoff/$(DESIGN)_eco4.limits.toml \
-	    eco/report_entry/late_func.sdc $<; echo "$(NUM_THREADS)"; } > $@.new.$$$$; \
-	    cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
-
-$(ECO4_DIR)/6_eco.odb: $(ECO4_DIR)/late.hash
-	@echo "eco4 late round: sign-off's parasitics of 6_spares.odb, then eco/report_entry/late_eco.tcl in func"
-	@signoff run signoff/$(DESIGN)_eco4.toml -D layout=6_spares --only parasitics -j $(NUM_THREADS) \
-	    --out $(ECO4_LATE_SIGNOFF) > $(ECO4_DIR)/late_parasitics.log 2>&1; \
-	    spef=$(ECO4_LATE_SIGNOFF)/parasitics/SS.spef; \
-	    test -s $$spef || { tail -n 30 $(ECO4_DIR)/late_parasitics.log; ls $(ECO4_LATE_SIGNOFF)/parasitics; \
-	        echo "eco4 late round: no $$spef"; exit 1; }; \
-	    echo "eco4 late round: $$spef ($$(grep -h '^SIGNOFF' $(ECO4_DIR)/late_parasitics.log))"; \
-	    env BUILD_DIR=$(ECO4_DIR) ECO_NAME=late ECO_MODE=func SDC_FILE=eco/report_entry/late_func.sdc \
-	    ECO_IN=$(ECO4_DIR)/6_spares.odb ECO_SPEF=$$spef ECO_OUT=$@ $(OPENROAD) eco/report_entry/late_eco.tcl \
-	    > $(ECO4_DIR)/eco_late.log 2>&1 || { tail -n 30 $(ECO4_DIR)/eco_late.log; exit 1; }
-	@grep "^eco func" $(ECO4_DIR)/eco_late.log
+# SECOND LATE ROUND
+# The first round's repairs are timed on no parasitics for the nets that they change, so
+# its routed result can miss by a few ps. The second round reads sign-off's parasitics of
+# the first round's layout and makes edits that don't rest on an estimate
+# (eco/report_entry/late2_eco.tcl): grant_tready's gate beside the port's buffer, with a
+# repeater chain of its own from each input's source, a buffer halfway to the loads over
+# the slew limit, and hold repaired with the round's margin. Its SDC is the first round's.
+$(eval $(call ECO4_LATE_ROUND,late2,6_late,eco/report_entry/late2_eco.tcl,6_eco))
 
 # FINISH AND VIEWS
 eco4-finish: $(ECO4_DIR)/6_final.gds

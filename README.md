@@ -494,7 +494,7 @@ The report-entry repair's steps, under build/eco4:
 
     make eco4-source eco4-cases                    # 1.3's patched sources with eco/report_entry, and its case files
     make eco4-flow                                 # the patched RTL through Release 1.0's flow in build/eco4/flow, same floorplan
-    make eco4-layout                               # eco4-flow, hold at FF as sign-off times it, spares, late round, finish, views, pictures
+    make eco4-layout                               # eco4-flow, hold at FF as sign-off times it, spares, two late rounds, finish, views, pictures
     make signoff-eco4                              # sign-off and own scripts, after Release 1.0's layout
 
 Its sign-off configuration is signoff/uba_eco4.toml, whose frozen table holds
@@ -515,7 +515,16 @@ parasitics` and runs Release 1.0's func ECO round (flow/eco.tcl) on them, with
 eco/report_entry/late_func.sdc, the func SDC tightened for the repair alone:
 grant_tready's budget 40 ps tighter, 79 ps of setup uncertainty at the report
 queue's head register in place of 29, and slew held to 300 ps. Sign-off reads
-the func SDC.
+the func SDC. Its second late round (eco/report_entry/late2_eco.tcl) takes
+the first round's layout, build/eco4/6_late.odb, with sign-off's parasitics of
+it from `signoff run signoff/uba_eco4.toml -D layout=6_late --only
+parasitics`, and runs the same ECO round with three edits in place of its
+generic repairs: grant_tready's gate goes beside the port's output buffer, and
+each of its inputs gets a repeater chain of its own from its source (a BUFx8,
+then a BUFx12 for each further 60 um or part of it); each net with load pins
+over late_func.sdc's slew limit gets a buffer halfway between its driver and
+those loads; and hold is repaired with the round's 10 ps margin. Its SDC is
+late_func.sdc, and the finish reads its output, build/eco4/6_eco.odb.
 
 Releases 1.1 to 1.3 were metal changes on the routed databases before them.
 Release 1.4 is laid out from sources that carry their patches, so their layout
