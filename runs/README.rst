@@ -657,3 +657,14 @@ sign-off's record check compares later runs with them.
      - 11,098.2 (cells only)
      - 72,328
      - report_entry.rst
+   * - b28
+     - dceda01, b27's build folder with the second late round on b27's first-round layout; Release 1.0 not built again
+     - SIGNOFF PASS uba_eco4 (record rows written)
+     - +11.4 (uba_eco4, func and capture SS); grant_tready +81.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 11,100.4 (cells only)
+     - 72,342
+     - report_entry.rst

@@ -870,3 +870,76 @@ The late round mended the read of the oldest entry. grant_tready's repair
 did not survive routing, five slew misses remain, and hold, which the round
 read at +10.0 ps before its changes, misses by 1.0 ps at a state bank's
 write data after them. Release 1.4 is not released.
+
+Run b28: a second late round
+----------------------------
+
+b28 continued b27's build folder on the same build machine at dceda01. b27's
+first-round layout was kept (``build/eco4/6_eco.odb`` renamed to
+``6_late.odb``; its hash is unchanged), and ``make eco4-finish`` ran the
+second late round and the finish, then ``make eco4-layout`` (views and
+pictures, nothing else rebuilt), ``signoff run signoff/uba_eco4.toml -j 8
+--record`` and the own scripts on build/eco4 with make signoff's settings.
+Release 1.0 was not built again: b27's SIGNOFF PASS uba stands for it.
+
+Before the round, three trial sessions on b27's layout with sign-off's
+parasitics showed why the first round's repairs did not hold:
+
+- The five slew pins were the far loads of one net (_034908_, BUFx4f,
+  41.5 fF of wire): 156 ps at the driver, 336 ps at the end of a 60 um
+  branch whose wire took 103 ps. repair_design reported 6 nets repaired and
+  changed nothing on it, with sign-off's parasitics and with placement
+  estimates alike.
+- grant_tready's AND3 sat 60 um from its output buffer. The reset's input
+  came through the reset's buffer tree (a BUFx3, an INVx4, a BUFx4f with 19
+  loads, a BUFx2 and a BUFx12f), and init_busy's ran from x = 174 um to
+  x = 6 um and back. On placement estimates the released path read 36 ps
+  better than on sign-off's parasitics.
+- Hold at FF: four write data pins of a state bank within 10 ps (-1.0, +1.3,
+  +3.0, +5.4 ps); setup on those pins is +281 ps.
+
+The second round (eco/report_entry/late2_eco.tcl) read sign-off's SS
+parasitics of 6_late.odb, which a script found equal net by net to those of
+b27's final layout (72,371 nets). Its log:
+
+- setup -41.2 ps under late_func.sdc (grant_tready, -1.2 ps against the func
+  SDC), hold -1.0 ps, 5 slew misses.
+- slew: slew_split_0 (BUFx6f) at 63.1, 71.6 um, halfway from _083411_ at
+  93.2, 71.0 um to the five loads about 33.7, 71.1 um.
+- grant_tready: the AND3 from 73.9, 38.6 to 96.8, 3.8 um, beside
+  output10983; input A from init_busy_reg, tapped at wire9676 (148.4 um, 3
+  repeaters); B from grant_level[6]_reg, tapped at load_slew14823
+  (133.3 um, 3 repeaters); C from the reset's INVx4 _059516_ (119.0 um, 2
+  repeaters).
+- hold: 5 hold buffers.
+- 24 nets touched, 27 routed, 0 markers; own extraction: -24.8 ps under
+  late_func.sdc, +9.7 ps hold.
+
+The finish read +11.4 ps setup and +9.7 ps hold on the flow's extraction
+(72,122 cells, 11,090.8 um2).
+
+Sign-off of that layout (runs/b28_signoff_excerpt.txt): SIGNOFF PASS
+uba_eco4, 30 passed; record not applicable, since this run wrote
+uba_eco4's rows of runs/signoff.csv. A second run without ``--record`` on
+the same layout gave SIGNOFF PASS uba_eco4, 31 passed, the record check (17
+of 17 items) included.
+
+- slack: setup +11.4 ps at func and capture SS (match_valid to
+  report_level[2]), output setup +81.0 ps at grant_tready (from
+  grant_level[6]), hold +7.9 ps at FF (func and capture; shift +7.9 ps).
+- electrical: no pin over a limit; worst slew 288.2 ps at SS (_106375_/A),
+  worst capacitance 16.7 fF.
+- Every other check passed as in b27: bench 18 of 18, coverage 99.76% lines
+  and 99.34% branches, mutants 100% and 100%, equiv 10,381 of 10,381
+  registers, frozen, routing and DRC clean, IR 1.25%, power 77.7 mW, goals
+  (utilization 72.59%, 10,380 registers). Sign-off counts 63,122
+  synthesized cells, 72,342 placed cells, 11,100.4 um2 and 626,150 um of
+  wire.
+
+Own scripts on build/eco4: views-check passed (func and capture SS: netlist
++81.0 ps, model +43.2 ps at grant_tready; the models read up to 38.0 ps
+worse, at payload_tdata[12]), spare-check (worst 19.93 um for a gate kind,
+26.76 um for a flop), layout-check, slvt-share (1,912 of 72,342 cells,
+2.64%), clock-budget (sys_clk 325.7 ps insertion and 49.2 ps skew in func),
+scan-shift (8 of 8 chains, 10,366 flops) and four-state passed.
+controller-sim-final passed (200 captures at SS and at FF, 0 bad).

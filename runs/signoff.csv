@@ -61,16 +61,16 @@ uba_eco3,timed_endpoints,49718
 uba_eco3,wire_length_um,484829
 uba_eco4,bench_throughput_gbps,49.77
 uba_eco4,bench_timestamp_latency_cycles,13
-uba_eco4,cell_area_um2,10290.5
+uba_eco4,cell_area_um2,11100.4
 uba_eco4,core_area_um2,20692.9
 uba_eco4,die_area_um2,22021.6
 uba_eco4,excepted_endpoints,3164
 uba_eco4,exceptions,49
-uba_eco4,hold_slack_ns,0.004475
+uba_eco4,hold_slack_ns,0.007851
 uba_eco4,max_delays_ns,17.2505
 uba_eco4,period_ns,0.9645
-uba_eco4,power_mw,76.5556
-uba_eco4,setup_slack_ns,0.028482
-uba_eco4,synth_cells,59274
-uba_eco4,timed_endpoints,73923
-uba_eco4,wire_length_um,529747
+uba_eco4,power_mw,77.7471
+uba_eco4,setup_slack_ns,0.011381
+uba_eco4,synth_cells,63122
+uba_eco4,timed_endpoints,80553
+uba_eco4,wire_length_um,626150

@@ -9,10 +9,10 @@ bursts, and hands word-aligned payload to the FEC decoder. It is one flat block
 in ASAP7 with eight SRAM macros, four clocks and three modes (func, shift,
 capture), with full scan and clock gating.
 
-![Release 1.4 layout of run b27, with the spare cells marked](runs/b27_final_spares.png)
+![Release 1.4 layout of run b28, with the spare cells marked](runs/b28_final_spares.png)
 
-The picture is Release 1.4's final layout from run b27 (section Status; the
-layout fails sign-off), with its 60 groups of spare cells drawn large: APB
+The picture is Release 1.4's final layout from run b28 (section Status; it
+passes sign-off, with no `--release` run yet), with its 60 groups of spare cells drawn large: APB
 groups in magenta, queue-counter and grant-tracker groups in orange, base
 groups in green. The report queue's buffer and the correlator's registers
 fill the dense band below the macros, the macros sit in facing pairs along
@@ -29,7 +29,7 @@ and clock tree are runs/b16_final.png and runs/b16_final_clock.png.
 | 1.1 | 8a9b541 | QUEUE_LEVEL at 0x244, a metal ECO on 1.0's routed database | released (b17, repeated at one commit by b21) |
 | 1.2 | f85335f | 1.1 with 714 spare cells in 58 groups and 81 tie cells | released (b22); chip integration holds its views |
 | 1.3 | | EVENT_STATUS at index 18, made in metal from 26 of 1.2's spares | SIGNOFF PASS uba_eco3 in b26 at 09d9646; no `--release` run; not released |
-| 1.4 | | the report-entry repair, laid out again in the frozen floorplan | SIGNOFF FAIL uba_eco4 on slack and electrical in b27 at 0e624a6; not released |
+| 1.4 | | the report-entry repair, laid out again in the frozen floorplan | SIGNOFF PASS uba_eco4 in b28 at dceda01, on b27's build folder; no clean `make signoff` and no `--release` run; not released |
 
 Release 1.0's RTL is frozen in the lock as it stands at commit 93f9161, and
 with it the outline: die 203.904 x 108.000 um, core 199.584 x 103.680 um,
@@ -51,25 +51,38 @@ eco4-flow`), a hold stage times the input ports at FF as sign-off does,
 Release 1.2's spare groups and top-up groups of its own are added, and a late
 func round repairs slew, capacitance, setup and hold on the parasitics that
 sign-off extracts from the spare layout, which give the cut layers their
-resistance.
+resistance. A second late round then takes that round's layout with
+sign-off's parasitics of it and makes three edits whose effect rests on no
+estimate: grant_tready's gate beside the port's output buffer with a
+repeater chain from each input's source, a buffer halfway to loads over the
+slew limit, and hold repaired with a 10 ps margin.
+
+Run b28 continued b27's build folder at dceda01: b27's first-round layout,
+then the second late round, the finish and the views. Sign-off gave
+SIGNOFF PASS uba_eco4 with `--record` (30 passed), and again without it
+(31 passed, the record check on the rows just written): setup +11.4 ps at func SS between
+registers, grant_tready +81.0 ps, hold +7.9 ps at FF, worst slew 288.2 ps
+against 320. Every own script passes, views-check included (+43.2 ps at
+grant_tready around the SS models). The run wrote uba_eco4's rows of
+runs/signoff.csv. A clean `make signoff`, which builds both layouts from an
+empty folder in about five hours, has not run on dceda01. The record is
+runs/report_entry.rst, section Run b28, and runs/b28_signoff_excerpt.txt.
 
 Run b27 built Release 1.0 and Release 1.4 with make from an empty build
 folder: the flows at efe731f, whose flow stages 0e624a6 keeps, and Release
 1.4's late round with its files as 0e624a6 holds them. Release 1.0 gave SIGNOFF PASS uba
 (29 passed). On Release 1.4 the flow's own finish read -46.8 ps at the read
 of the oldest entry, and the late round mended that path: sign-off's setup
-between registers passes in every mode. Sign-off still gives SIGNOFF FAIL
-uba_eco4 (28 passed) on two checks:
+between registers passed in every mode. Sign-off gave SIGNOFF FAIL
+uba_eco4 (28 passed) on two checks, which b28 mends:
 
 - slack: output setup -1.2 ps at grant_tready (func and capture SS), and
   hold -1.0 ps at FF in every mode at a state bank's write data.
 - electrical: 5 pins over the 320 ps slew limit at SS, worst 335.8 ps.
 
-views-check fails at grant_tready (-39.0 ps around the func and capture SS
-models); the other own scripts pass, spare-check included. runs/signoff.csv
-keeps f2's rows for uba_eco4, since rows are written only from a layout that
-passes, so the record check fails on any new layout until then. The record
-is runs/report_entry.rst, section Run b27, and runs/b27_signoff_excerpt.txt.
+views-check failed at grant_tready (-39.0 ps around the func and capture SS
+models); the other own scripts passed. The record is runs/report_entry.rst,
+section Run b27, and runs/b27_signoff_excerpt.txt.
 
 The SRAMs' cell delays are read at 0.85 and 1.15 in the sign-off SDC
 (constraints/uba_clocks.sdc), the 5% and the further 10% that the
@@ -81,42 +94,42 @@ Releases 1.1 to 1.3 stay in the tree outside the build and CI (section Use).
 
 ## Targets and results
 
-Figures of Release 1.4 from run b27 at 0e624a6 (section Status): `signoff run
+Figures of Release 1.4 from run b28 at dceda01 (section Status): `signoff run
 signoff/uba_eco4.toml` and the own scripts on build/eco4, unless a run is
-named. The layout fails sign-off on slack and electrical. Release 1.2's
+named. The layout passes sign-off. Release 1.2's
 figures, from b22, are in runs/release_1_2.rst, Release 1.1's, from b17, in
 runs/release_1_1.rst, and Release 1.0's, from b16, in runs/release_1_0.rst.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b27 |
-| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b27 |
+| throughput, back-to-back bursts | 49.77 Gb/s (at least 49.7) | 49.77 Gb/s | bench test=workload, b28 |
+| delimiter to time stamp | at most 16 sys_clk cycles | 13 cycles | bench test=workload, b28 |
 | state read to write-back | at most 8 sys_clk cycles | 4 cycles, bound held by an RTL assertion | bench, 1ca344a |
-| reports at the report queue's entry | dropped only when the queue holds 64, each drop counted once (interface note, section Reports) | test=entry and test=entry_full pass (1.3's RTL: 41 lost with the queue empty); the planted fault in the buffer fails the bench | signoff bench and faults, b27 |
-| QUEUE_LEVEL and EVENT_STATUS | as the interface states | bench runs test=queue_level and test=event_status pass | signoff bench, b27 |
-| SRAM cell delays at sign-off | 5% and a further 10% each way (specification, section Memories) | 0.85 and 1.15 in the SDC; signoff sdc passes | b27 |
-| frozen floorplan | ports, pins, pin order and outline of Release 1.0 | 0 changes each | signoff frozen, b27 |
-| own targets of Release 1.4 | utilization at most 75%, registers at most 10,500 | 72.58%, 10,380 | signoff goals, b27 |
-| equivalence with the synthesized netlist | every register proved | 10,381 of 10,381 registers, 175 of 175 outputs, 880 of 880 macro inputs | signoff equiv, b27 |
+| reports at the report queue's entry | dropped only when the queue holds 64, each drop counted once (interface note, section Reports) | test=entry and test=entry_full pass (1.3's RTL: 41 lost with the queue empty); the planted fault in the buffer fails the bench | signoff bench and faults, b28 |
+| QUEUE_LEVEL and EVENT_STATUS | as the interface states | bench runs test=queue_level and test=event_status pass | signoff bench, b28 |
+| SRAM cell delays at sign-off | 5% and a further 10% each way (specification, section Memories) | 0.85 and 1.15 in the SDC; signoff sdc passes | b28 |
+| frozen floorplan | ports, pins, pin order and outline of Release 1.0 | 0 changes each | signoff frozen, b28 |
+| own targets of Release 1.4 | utilization at most 75%, registers at most 10,500 | 72.59%, 10,380 | signoff goals, b28 |
+| equivalence with the synthesized netlist | every register proved | 10,381 of 10,381 registers, 175 of 175 outputs, 880 of 880 macro inputs | signoff equiv, b28 |
 | utilization at the floorplan | 54% at RTL freeze | 53.98% (Release 1.0, r08); Release 1.4's netlist 61.29% in the same core | r08, b27 |
-| cells, final layout |  | 63,122 synthesized cells (sign-off's count); 72,328 placed standard cells, 11,098.2 um2, 72.58% of the core with the macros | b27 |
-| SLVT share | at most 28% of cells | 2.64% (1,912 of 72,328 cells) | make slvt-share, b27 |
-| clock insertion per fast domain, SS | 350 ps | func 325.7 and 284.7 ps, shift 325.0 and 291.1 ps (sys_clk, rx_clk) | make clock-budget, b27 |
-| clock skew per fast domain, SS | 80 ps | sys_clk 49.2 ps, rx_clk 38.5 ps | make clock-budget, b27 |
-| setup in every mode at SS | 0 ps | missed: -1.2 ps at grant_tready (func, capture); between registers met; +371.4 ps (shift) | b27 |
-| hold in every mode at FF and SS | 0 ps | missed: -1.0 ps (every mode, FF, a state bank's wdata_in[59]) | b27 |
-| slew and capacitance at SS | 320 ps, Liberty capacitance | missed: 5 pins over, worst slew 335.8 ps (_088969_/A); worst capacitance 16.7 fF | b27 |
-| static IR drop per rail | 2% | 1.25% (7.9 mV) | b27 |
-| power on the workload |  | 77.7 mW, of which 58.5 mW in the SRAMs (estimate) | b27 |
-| router markers, DRC, LVS | none | 0, 0, pass | b27 |
-| signal routing layers | M1 to M7 | M1 to M7 | make layout-check, b27 |
-| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 10,366 flops; the spare flops on no chain | make scan-shift and layout-check, b27 |
-| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | make controller-sim-final, b27 |
-| hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | missed: -39.0 ps at grant_tready (func and capture, SS) | make views-check, b27 |
-| spare cells | the specification's mix and count (section Spare cells) | missed: 626 spares in 60 groups and 73 tie cells, against the specification's 714 spares in 11, 12 and 35 groups | make spare-check, b27 |
-| distance to the nearest spare of each kind | gates 20 um, flops 30 um | gates worst 19.93 um, flops 26.76 um | make spare-check, b27 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the extra runs; the design's own bench alone 86.7% and 90.0% (Known weaknesses) | signoff mutants, b27 and f11b948 |
-| coverage | 90% lines and branches | 99.76% lines, 99.34% branches | signoff coverage, b27 |
+| cells, final layout |  | 63,122 synthesized cells (sign-off's count); 72,342 placed standard cells, 11,100.4 um2, 72.59% of the core with the macros | b28 |
+| SLVT share | at most 28% of cells | 2.64% (1,912 of 72,342 cells) | make slvt-share, b28 |
+| clock insertion per fast domain, SS | 350 ps | func 325.7 and 284.7 ps, shift 325.0 and 291.1 ps (sys_clk, rx_clk) | make clock-budget, b28 |
+| clock skew per fast domain, SS | 80 ps | sys_clk 49.2 ps, rx_clk 38.5 ps | make clock-budget, b28 |
+| setup in every mode at SS | 0 ps | +11.4 ps (func, capture; match_valid to report_level[2]), +81.0 ps at grant_tready, +371.4 ps (shift) | b28 |
+| hold in every mode at FF and SS | 0 ps | +7.9 ps (func, capture and shift at FF) | b28 |
+| slew and capacitance at SS | 320 ps, Liberty capacitance | 0 pins over; worst slew 288.2 ps (_106375_/A), worst capacitance 16.7 fF | b28 |
+| static IR drop per rail | 2% | 1.25% (7.9 mV) | b28 |
+| power on the workload |  | 77.7 mW, of which 58.5 mW in the SRAMs (estimate) | b28 |
+| router markers, DRC, LVS | none | 0, 0, pass (sign-off); the first late round's route ended with 183 router markers, the second with 0 | b28 |
+| signal routing layers | M1 to M7 | M1 to M7 | make layout-check, b28 |
+| scan chains on the final netlist | 8 chains shift through | 8 of 8 intact, 10,366 flops; the spare flops on no chain | make scan-shift and layout-check, b28 |
+| clock controllers on the final netlist, SDF at SS and FF | two pulses per trigger, none in shift | 0 bad captures at SS and at FF | make controller-sim-final, b28 |
+| hand-off models with their port-only SDCs, SS and FF | every budget at 0 ps or more | +43.2 ps at grant_tready (func and capture, SS; netlist +81.0 ps) | make views-check, b28 |
+| spare cells | the specification's mix and count (section Spare cells) | missed: 626 spares in 60 groups and 73 tie cells, against the specification's 714 spares in 11, 12 and 35 groups | make spare-check, b28 |
+| distance to the nearest spare of each kind | gates 20 um, flops 30 um | gates worst 19.93 um, flops 26.76 um | make spare-check, b28 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 with the extra runs; the design's own bench alone 86.7% and 90.0% (Known weaknesses) | signoff mutants, b28 and f11b948 |
+| coverage | 90% lines and branches | 99.76% lines, 99.34% branches | signoff coverage, b28 |
 
 ## Closed and open
 
@@ -218,13 +231,10 @@ Closed in Release 1.0:
 
 Open for Release 1.4:
 
-- Sign-off of its layout (b27): output setup -1.2 ps at grant_tready, hold
-  -1.0 ps at FF at a state bank's write data, and 5 slew misses at SS (worst
-  335.8 ps); views-check -39.0 ps at grant_tready. grant_tready's path runs
-  from the sys reset's released flop through its buffer tree and one long
-  wire to an AND3 and the output buffer.
-- uba_eco4's rows of runs/signoff.csv, once its layout passes, and then a
-  `make signoff` from a clean checkout, and `--release`.
+- A `make signoff` from a clean checkout of the commits after dceda01, and
+  then `--release`. b28 passed sign-off on b27's build folder with the
+  second late round added, and wrote uba_eco4's rows of runs/signoff.csv
+  from that layout.
 - The specification's spare group table, which gives Release 1.2's 714
   spares; Release 1.4's layout carries 626 in 60 groups with 73 ties.
 - The integration notes, which still speak of Release 1.2 apart from the
@@ -278,16 +288,26 @@ Seen in runs and in review of the bench:
   sys_clk tree (make clock-budget, b27).
 - Release 1.4's hold stage times func at FF alone; capture has the same port
   budgets, and shift is not repaired by it.
-- Release 1.4's late round repairs on estimates: the nets that it changes are
-  timed on wire-load models (EST-0027) until routed. On b27 it ended at
-  +1.6 ps under its tightened SDC, and the finish then read -1.2 ps at
-  grant_tready on the flow's extraction, so the 40 ps of tightening there
-  did not reach the routed layout. repair_timing could not rebuffer the nets
-  of read_slot[53] and init_busy (RSZ-0075).
-- Release 1.4's late round routes its changed nets over the routed block, and
-  on b27 the router's own report ended with 183 markers after 64 iterations,
-  where sign-off's routing check and DRC then found none. flow/eco.tcl stops
+- Release 1.4's first late round repairs on estimates: the nets that it
+  changes are timed on wire-load models (EST-0027) until routed. On b27 it
+  ended at +1.6 ps under its tightened SDC, and sign-off then read -1.2 ps
+  at grant_tready, so the 40 ps of tightening there did not reach the
+  routed layout. repair_timing could not rebuffer the nets of read_slot[53]
+  and init_busy (RSZ-0075). The second round is there for that.
+- The second late round's edits follow fixed rules, not timing: a repeater
+  for each 60 um, a slew buffer halfway to the loads over the limit, the
+  gate beside grant_tready's buffer. It does not time its edits before it
+  routes them, and it stops with an error if grant_tready is not driven by
+  a buffer whose input a gate drives. It ran on one layout only (b27's
+  first round, in b28); on a layout of another machine it acts on whatever
+  pins are over the slew limit, which no run has shown.
+- Release 1.4's late rounds route their changed nets over the routed block,
+  and on b27 the router's own report ended with 183 markers after the first
+  round's 64 iterations, where sign-off's routing check and DRC then found
+  none (the second round's route in b28 ended with 0). flow/eco.tcl stops
   only on nets left without wires, not on markers.
+- Release 1.4's margins are thin: +11.4 ps of setup at func SS between
+  registers and +7.9 ps of hold at FF (b28).
 - Release 1.4's layout is not the same on every build machine: from the same
   flow, b26 and b27 read -47.6 and -46.8 ps at the read of the oldest entry
   before any late round, and a clean `make signoff` of efe731f on two other
@@ -407,8 +427,9 @@ Seen in runs and in review of the bench:
 
 ## Release
 
-Release 1.4 is not released: its layout from b27 (0e624a6) fails
-uba_eco4's slack and electrical checks (section Status). Release 1.3 is not
+Release 1.4 is not released: its layout passes sign-off in b28 (dceda01) on
+b27's build folder, but no clean `make signoff` or `--release` run has been
+made (section Status). Release 1.3 is not
 released either: b26 gave SIGNOFF PASS uba_eco3, but no `--release` run was
 made.
 
